@@ -1,0 +1,451 @@
+# ------------------------------------------------------------------------------
+# test_cdcs_model.py  Tests of the bit-exact synthesis model
+# ------------------------------------------------------------------------------
+
+import math
+import os
+import sys
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cdcs_model as model  # noqa: E402
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES      = os.path.join(REPOSITORY, "tests", "cases")
+
+# ------------------------------------------------------------------------------
+# Bounds
+# ------------------------------------------------------------------------------
+
+# Observed over 300 random settings: 13 LSB at bin 0, RMS 0.50 LSB. The peak
+# sits at the lowest bins because the round-half-up pre-shift adds a bias of
+# up to 1/4 LSB per point, which the window gathers into its main lobe.
+COEF_MAX_ERROR   = 16.0
+COEF_RMS_ERROR   = 0.75
+
+# Observed exhaustively over all 2^24 phases: 5.07 LSB, RMS 0.88 LSB
+CORDIC_MAX_ERROR = 6.0
+CORDIC_RMS_ERROR = 1.0
+
+# Observed over every taper point of every T: 2.63 LSB
+WINDOW_MAX_ERROR = 3.0
+
+# Mantissa LSBs after 2^-E, full-scale random input. Observed: inverse 43
+# (at n = 0, pre-shift bias again) and RMS 2.7, forward 34 and RMS 2.6.
+ENGINE_MAX_ERROR = 64.0
+ENGINE_RMS_ERROR = 4.0
+
+# ------------------------------------------------------------------------------
+# Double-precision reference
+# ------------------------------------------------------------------------------
+
+def reference_window(flat, taper):
+    n = np.arange(model.POINTS)
+    u = np.abs(np.where(n < model.HALF, n, n - model.POINTS)).astype(float)
+    ramp = 0.5 * (1.0 + np.cos(np.pi * (u - flat) / max(taper, 1)))
+    return np.where(u < flat, 1.0, np.where(u >= flat + taper, 0.0, ramp))
+
+
+def reference_coefficients(disp, flat, taper):
+    phase = np.array([model.chirp_phase(disp, k) for k in range(model.POINTS)],
+                     dtype=float) / 2.0 ** 48
+    response = np.fft.ifft(np.exp(2j * np.pi * phase)) * model.POINTS
+    return np.fft.fft(response * reference_window(flat, taper)) / model.POINTS
+
+
+def coefficient_error(disp, flat, taper):
+    result = model.synthesize(disp, flat, taper)
+    ideal = reference_coefficients(disp, flat, taper) * model.COEF_ONE
+    error = np.concatenate([result.re - ideal.real, result.im - ideal.imag])
+    return result, error
+
+
+def float_transform(values, inverse):
+    # section-4 butterfly order in floating point
+    x = np.array(values, dtype=complex)
+    sign = 1.0 if inverse else -1.0
+    for stage in range(model.STAGES):
+        h = model.span(stage)
+        for g in range(1 << stage):
+            e = model.twiddle_exponent(stage, g)
+            w = np.exp(sign * 2j * np.pi * e / model.POINTS)
+            p = g * 2 * h + np.arange(h)
+            a = x[p].copy()
+            t = x[p + h] * w
+            x[p] = a + t
+            x[p + h] = a - t
+    return x
+
+
+ERROR_CASES = [
+    (0x000000000000, 1024,    0),
+    (0x000000A3D70A,  600,  300),
+    (0x7FFFFFFFFFFF,    0,    1),
+    (0x800000000000,  200,  824),
+    (0xFFFFFFF00000, 1024,    0),
+    (0x000640000000,  448,  256),
+    (0xFFFD80000000,  320,  384),
+    (0x000010000000,  400,  500),
+    (0xFFFF00000000,  300,  200),
+    (0x000123456789,  512,  256),
+    (0xFFFFFFFFF000,    0, 1024),
+    (0x0000FFFFFFFF,  900,  120),
+    (0x000003000000,  700,  200),
+    (0xFFFFFFFEBD64, 1032,  710),
+]
+
+# ------------------------------------------------------------------------------
+# Sine and cosine
+# ------------------------------------------------------------------------------
+
+def test_cordic_constants():
+    gain = 1.0
+    for i in range(model.CORDIC_ITERATIONS):
+        gain /= math.sqrt(1.0 + 2.0 ** (-2 * i))
+        assert model.CORDIC_ATAN[i] == round(math.atan(2.0 ** -i) / (2 * math.pi) * 2 ** 26)
+    assert model.CORDIC_X0 == round(gain * 2 ** 24)
+
+
+def test_cordic_against_double():
+    rng = np.random.default_rng(7)
+    phases = np.concatenate([
+        np.arange(0, 1 << 24, 13, dtype=np.int64),
+        rng.integers(0, 1 << 24, 1 << 16),
+        np.array([q * (1 << 22) + d for q in range(4) for d in (-2, -1, 0, 1, 2)]) % (1 << 24),
+    ])
+    cos, sin = model.sincos(phases)
+    angle = 2 * np.pi * phases / 2.0 ** 24
+    error = np.concatenate([cos - np.cos(angle) * model.TRIG_ONE,
+                            sin - np.sin(angle) * model.TRIG_ONE])
+    worst = np.abs(error).max()
+    rms = math.sqrt(np.mean(error ** 2))
+    print(f"\ncordic: {phases.size} phases, max {worst:.2f} LSB, rms {rms:.3f} LSB (Q1.22)")
+    assert worst <= CORDIC_MAX_ERROR
+    assert rms <= CORDIC_RMS_ERROR
+
+
+def test_cordic_quadrant_symmetry():
+    p = np.arange(0, 1 << 22, 97, dtype=np.int64)
+    cos0, sin0 = model.sincos(p)
+    cos2, sin2 = model.sincos(p + (1 << 23))
+    assert np.array_equal(cos2, -cos0)
+    assert np.array_equal(sin2, -sin0)
+
+
+def test_cordic_rejects_wide_phase():
+    with pytest.raises(ValueError):
+        model.sincos([1 << 24])
+
+# ------------------------------------------------------------------------------
+# Window
+# ------------------------------------------------------------------------------
+
+def test_window_taper_against_double():
+    tapers = []
+    offsets = []
+    for taper in range(1, 2048):
+        tapers.append(np.full(taper, taper, dtype=np.int64))
+        offsets.append(np.arange(taper, dtype=np.int64))
+    taper = np.concatenate(tapers)
+    offset = np.concatenate(offsets)
+    phase = (offset * ((1 << 47) // taper)) & model.PHASE_MASK
+    cos, _ = model.sincos(phase >> 24)
+    weight = (model.TRIG_ONE + cos) >> 1
+    ideal = 0.5 * (1.0 + np.cos(np.pi * offset / taper)) * model.TRIG_ONE
+    worst = np.abs(weight - ideal).max()
+    print(f"\nwindow: {taper.size} taper points, max {worst:.2f} LSB (Q1.22), "
+          f"range {weight.min()} .. {weight.max()}")
+    assert worst <= WINDOW_MAX_ERROR
+    assert weight.min() >= 0 and weight.max() <= model.TRIG_ONE
+
+
+@pytest.mark.parametrize("flat, taper", [(1024, 0), (600, 300), (0, 1), (200, 824),
+                                         (0, 0), (0, 2047), (2047, 2047), (1000, 30),
+                                         (1025, 0), (1, 1)])
+def test_window_weights(flat, taper):
+    weights = model.window_weights(flat, taper, model.window_lane_phases(flat, taper))
+    error = np.abs(weights - reference_window(flat, taper) * model.TRIG_ONE)
+    assert error.max() <= WINDOW_MAX_ERROR
+    u = np.abs([model.time_offset(n) for n in range(model.POINTS)])
+    assert np.all(weights[u < flat] == model.TRIG_ONE)
+    assert np.all(weights[u >= flat + taper] == 0)
+
+
+def test_window_step():
+    assert model.window_step(0) == (1 << 48) - 1
+    assert model.window_step(1) == 1 << 47
+    assert model.window_step(3) == (1 << 47) // 3
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+DISPERSIONS = [0x000000000000, 0x000000A3D70A, 0x7FFFFFFFFFFF, 0x800000000000,
+               0xFFFFFFF00000, 0x000640000000, 0xFFFFFFFFFFFF, 0x555555555555]
+
+
+@pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
+def test_chirp_lanes_match_closed_form(lanes):
+    for disp in DISPERSIONS:
+        phases = model.chirp_lane_phases(disp, lanes)
+        expected = [model.chirp_phase(disp, k) for k in range(model.POINTS)]
+        assert phases == expected
+
+
+@pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
+def test_window_lanes_match_closed_form(lanes):
+    for flat, taper in [(600, 300), (0, 1), (200, 824), (1024, 0), (2047, 2047)]:
+        phases = model.window_lane_phases(flat, taper, lanes)
+        expected = [model.window_phase(abs(model.time_offset(n)), flat, taper)
+                    for n in range(model.POINTS)]
+        assert phases == expected
+
+
+def test_lane_check_rejects_wrong_seed():
+    # delta2 = A d^2 instead of 2 A d^2
+    disp = 0x000640000000
+    seeds = [(0, disp, disp)]
+    phases = model.run_lane(seeds, 64)
+    expected = [model.chirp_phase(disp, k) for k in range(64)]
+    assert phases != expected
+
+
+def test_lane_two_states_alternate():
+    lane = model.Lane(2)
+    lane.load(model.linear_seed(1, 0, 1), model.linear_seed(1, 100, -1))
+    outputs = []
+    for _ in range(6):
+        outputs.append(lane.full_phase())
+        lane.step()
+    assert outputs == [0, 100, 1, 99, 2, 98]
+
+
+CONTRACT_TWIDDLE = {
+    # lanes: stage -> per butterfly slot (first, step, period)
+    4: {**{s: [(0, model.span(s), model.span(s) // 2)] * 2 for s in range(1, 10)},
+        10: [(0, 2, 1), (1, 2, 1)]},
+    2: {**{s: [(0, model.span(s), model.span(s))] for s in range(1, 10)},
+        10: [(0, 1, 1)]},
+    8: {**{s: [(0, model.span(s), model.span(s) // 4)] * 4 for s in range(1, 9)},
+        9: [(0, 2, 1), (0, 2, 1), (512, 2, 1), (512, 2, 1)],
+        10: [(0, 4, 1), (1, 4, 1), (2, 4, 1), (3, 4, 1)]},
+}
+
+
+@pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
+def test_twiddle_lanes_are_progressions(lanes):
+    for pass_index in range(model.PASSES):
+        stage = model.stage_of(pass_index)
+        if stage == 0:
+            continue
+        table = model.lane_points(lanes, pass_index)
+        found = [model.progression(table[2 * slot]) for slot in range(len(table))]
+        assert found == CONTRACT_TWIDDLE[lanes][stage], (pass_index, found)
+
+        for slot, (first, step, period) in enumerate(found):
+            unit = model.twiddle_phase(pass_index, 1)
+            seeds = [model.linear_seed(unit, first, step)]
+            phases = model.run_lane(seeds, len(table[2 * slot]), period)
+            assert phases == [model.twiddle_phase(pass_index, e) for e in table[2 * slot]]
+
+# ------------------------------------------------------------------------------
+# Schedule and mapping
+# ------------------------------------------------------------------------------
+
+def test_work_mapping_is_bijective():
+    locations = {(model.work_macro(b), model.work_address(b)) for b in range(1024)}
+    assert len(locations) == 1024
+    assert all(0 <= m < 4 and 0 <= a < 256 for m, a in locations)
+
+
+@pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
+def test_schedule_and_mapping(lanes):
+    schedule = model.build_schedule(lanes)
+    assert model.check_schedule(schedule) == []
+
+    b = lanes // 2
+    for plan in schedule:
+        widths = {len(accesses) for accesses in plan.reads.values()}
+        assert widths == ({0} if plan.pass_index == 0 else {b})
+        assert max(len(accesses) for accesses in plan.writes.values()) <= max(b, 1)
+
+
+def test_checker_rejects_plain_macro_bits():
+    schedule = model.build_schedule(4, macro_of=lambda b: b & 3)
+    errors = model.check_schedule(schedule)
+    assert any("share a macro" in error for error in errors)
+
+
+def test_checker_rejects_non_bijective_mapping():
+    schedule = model.build_schedule(4, address_of=lambda b: (b >> 3) & 0xFF)
+    errors = model.check_schedule(schedule)
+    assert any("not a bijection" in error for error in errors)
+
+
+@pytest.mark.parametrize("lanes", [4, 8])
+def test_checker_rejects_commit_without_holding(lanes):
+    schedule = model.build_schedule(lanes, hold_upper=False)
+    errors = model.check_schedule(schedule)
+    assert any(error.startswith("pass 21") and "share a macro" in error
+               for error in errors)
+
+# ------------------------------------------------------------------------------
+# Transform and block floating point
+# ------------------------------------------------------------------------------
+
+def test_butterfly_order_is_a_dft():
+    rng = np.random.default_rng(3)
+    x = rng.normal(size=model.POINTS) + 1j * rng.normal(size=model.POINTS)
+    order = [model.bit_reverse(p, model.STAGES) for p in range(model.POINTS)]
+    forward = np.empty(model.POINTS, dtype=complex)
+    forward[order] = float_transform(x, inverse=False)
+    inverse = np.empty(model.POINTS, dtype=complex)
+    inverse[order] = float_transform(x, inverse=True)
+    assert np.allclose(forward, np.fft.fft(x))
+    assert np.allclose(inverse, np.fft.ifft(x) * model.POINTS)
+
+
+@pytest.mark.parametrize("inverse", [True, False])
+def test_engine_against_double(inverse):
+    # an even chirp and window cannot tell the two twiddle signs apart
+    rng = np.random.default_rng(2)
+    amplitude = 1 << 21
+    x = (rng.integers(-amplitude, amplitude, model.POINTS)
+         + 1j * rng.integers(-amplitude, amplitude, model.POINTS))
+    re = x.real.astype(np.int64)
+    im = x.imag.astype(np.int64)
+    weights = np.full(model.POINTS, model.TRIG_ONE, dtype=np.int64)
+    passes = range(0, model.STAGES) if inverse else range(model.STAGES, model.PASSES)
+    shift = 1 if inverse else 2
+    exponent = 0
+    for pass_index in passes:
+        exponent += shift
+        re, im, peak = model.run_pass(pass_index, re, im, shift, weights)
+        shift = model.next_shift(peak)
+
+    order = [model.bit_reverse(k, model.STAGES) for k in range(model.POINTS)]
+    result = re[order] + 1j * im[order]
+    ideal = np.fft.ifft(x) * model.POINTS if inverse else np.fft.fft(x)
+    error = result - ideal / 2.0 ** exponent
+    error = np.concatenate([error.real, error.imag])
+    worst = np.abs(error).max()
+    rms = math.sqrt(np.mean(error ** 2))
+    print(f"\n{'inverse' if inverse else 'forward'} passes: E {exponent}, "
+          f"max {worst:.2f} LSB, rms {rms:.3f} LSB (mantissa)")
+    assert worst <= ENGINE_MAX_ERROR
+    assert rms <= ENGINE_RMS_ERROR
+
+
+def test_engine_headroom_on_random_data():
+    # full-scale random points, every pass, random window
+    rng = np.random.default_rng(11)
+    weights = rng.integers(0, model.TRIG_ONE + 1, model.POINTS)
+    for _ in range(4):
+        re = rng.integers(-(1 << 23), 1 << 23, model.POINTS)
+        im = rng.integers(-(1 << 23), 1 << 23, model.POINTS)
+        shift = 2
+        for pass_index in range(model.PASSES):
+            re, im, peak = model.run_pass(pass_index, re, im, shift, weights)
+            shift = model.next_shift(peak)
+
+
+def test_commit_rounding():
+    z = np.array([0, 1, 32, 33, -32, -33, 1 << 22, -(1 << 22), 5])
+    assert list(model.commit(z, 13)) == [0, 0, 1, 1, 0, -1, 32767, -32768, 0]
+    assert list(model.commit(np.array([3, -3, 40000]), 19)) == [3, -3, 32767]
+    assert list(model.commit(np.array([3, -3, 20000]), 21)) == [12, -12, 32767]
+
+
+def test_exponent_of_flat_set():
+    result = model.synthesize(0, 1024, 0)
+    assert [record.shift for record in result.passes] == [1, 2] + [1] * 10 + [0] * 10
+    assert result.exponent == 13
+    assert np.all(result.re == model.COEF_ONE) and np.all(result.im == 0)
+
+
+def test_error_against_double():
+    worst = 0.0
+    squares = 0.0
+    count = 0
+    print()
+    for disp, flat, taper in ERROR_CASES:
+        result, error = coefficient_error(disp, flat, taper)
+        case_max = np.abs(error).max()
+        case_rms = math.sqrt(np.mean(error ** 2))
+        print(f"A {disp:012x} N1 {flat:4d} T {taper:4d}  E {result.exponent:2d}  "
+              f"max {case_max:6.2f} LSB  rms {case_rms:.3f} LSB")
+        worst = max(worst, case_max)
+        squares += np.sum(error ** 2)
+        count += error.size
+    rms = math.sqrt(squares / count)
+    print(f"all cases: max {worst:.2f} LSB, rms {rms:.3f} LSB (Q1.14)")
+    assert worst <= COEF_MAX_ERROR
+    assert rms <= COEF_RMS_ERROR
+
+# ------------------------------------------------------------------------------
+# Cross-fade
+# ------------------------------------------------------------------------------
+
+def test_fade_stays_between_old_and_new():
+    difference = np.arange(-65535, 65536, dtype=np.int64)
+    for step in range(1, model.FADE_STEPS):
+        assert np.abs(difference * step + 8).max() < 1 << 20
+        increment = model.fade_increment(difference, step)
+        assert np.all(increment >= np.minimum(difference, 0))
+        assert np.all(increment <= np.maximum(difference, 0))
+
+
+def test_fade_extremes():
+    old = np.array([-32768, 32767, 0, -1, 12345])
+    new = np.array([32767, -32768, -1, 0, -23456])
+    for step in range(1, model.FADE_STEPS + 1):
+        value = model.fade_step(old, new, step)
+        assert value.min() >= -32768 and value.max() <= 32767
+    assert np.array_equal(model.fade_step(old, new, 16), new)
+    assert list(model.fade_step([0], [16], 1)) == [1]
+    assert list(model.fade_step([0], [-16], 15)) == [-15]
+
+
+def test_fade_last_step_is_new_for_any_old():
+    rng = np.random.default_rng(5)
+    old = rng.integers(-32768, 32768, 4096)
+    new = rng.integers(-32768, 32768, 4096)
+    assert np.array_equal(model.fade_step(old, new, 16), new)
+
+# ------------------------------------------------------------------------------
+# Bench cases
+# ------------------------------------------------------------------------------
+
+def read_set(path):
+    with open(path) as handle:
+        lines = [line.strip() for line in handle if not line.startswith("//")]
+    return [int(line, 16) for line in lines]
+
+
+def test_bench_cases_are_current():
+    listing = os.path.join(CASES, "cases.txt")
+    assert os.path.exists(listing), "tests/cases is empty, run model/gen_cases.py"
+    cases = []
+    with open(listing) as handle:
+        for line in handle:
+            if line.startswith("//") or not line.strip():
+                continue
+            name, disp, flat, taper = line.split()
+            cases.append((name, int(disp, 16), int(flat), int(taper)))
+    assert len(cases) >= 7
+    for name, disp, flat, taper in cases:
+        words = read_set(os.path.join(CASES, f"set_{name}.hex"))
+        assert len(words) == model.POINTS
+        assert words == model.coefficient_words(model.synthesize(disp, flat, taper)), name
+
+
+def test_command_line(tmp_path):
+    target = tmp_path / "set.hex"
+    assert model.main(["--disp", "000000A3D70A", "--flat", "600", "--taper", "300",
+                       "--out", str(target)]) == 0
+    lines = target.read_text().splitlines()
+    assert lines[0].startswith("// generated by model/cdcs_model.py")
+    assert len(lines) == model.POINTS + 1
+    assert read_set(target) == model.coefficient_words(model.synthesize(0xA3D70A, 600, 300))
