@@ -1,0 +1,1036 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Function, numerics and implementation of cdcs
+.. ----------------------------------------------------------------------------
+
+=========================
+Deodar-CDCS Specification
+=========================
+
+1. Design
+=========
+
+Deodar-CDCS (block ``cdcs``) is the chromatic-dispersion coefficient
+synthesizer of a dual-carrier 1.6 Tb/s coherent DSP. The chip carries two of
+them, one per carrier, and each feeds the coefficient store of its carrier's
+frequency-domain CD equalizer. Firmware writes a dispersion value over
+AHB-Lite. The block turns it into 2,048 complex weights of quadratic phase,
+truncates their impulse response with a raised-cosine window, and fades the new
+set into the equalizer in 16 steps. The banks swap only on the equalizer's
+block-start strobe.
+
+The block is one flat level in ASAP7, clocked at 1.41 GHz, with 24 SRAM
+macros and about 75,000 instances at four lanes. Its ports and registers are
+specified in *Deodar-CDCS Interface*.
+
+The main figures of the block are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Coefficient set
+     - 2,048 complex coefficients, 2 x 16 bits each
+   * - Cross-fade
+     - 16 steps, one beat of 16 coefficients (512 bits) a cycle
+   * - Clocks
+     - clk_dsp 1.41 GHz, hclk 400 MHz, clk_scan 100 MHz
+   * - Macros
+     - 8 fakeram_256x128 and 16 fakeram7_128x64
+   * - Size at LANES = 4
+     - about 75,000 instances (estimate)
+
+2. Function
+===========
+
+2.1 Update phases
+-----------------
+
+An update runs in four phases. The request starts in hclk, and the other three
+run in clk_dsp.
+
+1. **Request.** Firmware writes the dispersion and window registers and sets
+   CTRL.START. The accepted START takes a snapshot of the registers, and the
+   snapshot crosses to clk_dsp by a four-phase request and acknowledge
+   handshake whose idle state is 0 on both sides.
+2. **Synthesis.** The lanes generate H(k) = exp(j 2 pi a f(k)^2), with
+   f(k) = k for k < 1,024 and f(k) = k - 2,048 above. The engine runs a
+   2,048-point inverse FFT, multiplies the time response by the raised-cosine
+   window, and runs the forward FFT, all in block floating point and
+   ping-ponging between work buffers A and B.
+3. **Commit.** The last forward pass rounds every point to 2 x 16 bits and
+   writes it into the shadow bank. The set is then ready and the acknowledge
+   is raised.
+4. **Cross-fade.** Step s (1 to 16) sends a blend of the committed and the
+   new set over the coefficient link. After every step the unit waits for
+   eq_block_start before it sends the next. On the strobe after step 16 the
+   bank roles swap, so the new set becomes the committed one.
+
+Step 16 sends the new set itself through a select, so it is exact whatever
+the committed bank holds. After a clk_dsp reset no set is committed, and the
+first update sends step 16 only before it waits for the swap.
+
+2.2 Overlapping updates
+-----------------------
+
+A START during a cross-fade is accepted. Its synthesis runs while the fade
+goes on, and only its commit pass waits for the swap, with STATUS.COMMIT_WAIT
+set. This keeps the commit from overwriting the bank that is being faded in.
+A START is refused while the handshake of an earlier one is in progress,
+which covers its synthesis and commit. The outcome of
+every START, and of every other pair of requests that can meet, is given in
+*Deodar-CDCS Interface*, section 9.
+
+2.3 Bank roles
+--------------
+
+Banks X and Y each hold one set. A role register in the cross-fade unit
+names the committed bank (0 means X committed and Y shadow). The commit
+writes the shadow bank, the fade reads both, and the swap inverts the role.
+The commit and the fade never use the banks at the same time, because a
+commit that meets a fade waits for the swap.
+
+2.4 Throughput
+--------------
+
+The update time is counted in clk_dsp cycles from the hclk edge that ends the
+data phase of the write that sets CTRL.START to the first clk_dsp edge at
+which coef_valid is 1, that is, the number of clk_dsp edges after the hclk
+edge up to and including that one. It must be at most 13,000 cycles at
+LANES = 4 for a START made with no fade in progress. The testbench prints it as
+``FIGURE update_cycles N``.
+
+A cross-fade step is counted from the clk_dsp edge at which its first beat
+transfers to the edge at which its last beat transfers, both included, with
+coef_ready held at 1. It must be 128 cycles. The testbench prints it as
+``FIGURE fade_step_cycles N``.
+
+Every pass of the engine takes 1,024 / (LANES / 2) cycles, which is 512 at
+four lanes. The update budget at four lanes is summed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - Request crossing, window step division and lane seeding
+     - at most 100
+   * - 22 passes (11 inverse, 11 forward) x 512
+     - 11,264
+   * - 22 pass gaps (drain, exponent decision, reseed) x at most 40
+     - at most 880
+   * - Commit holding register, last words
+     - at most 2
+   * - Fade pipeline to the coef_data register (section 3.5)
+     - 6
+   * - Total
+     - at most 12,252
+
+The total leaves 748 cycles (5.8%) under the limit. At two lanes the same
+count is about 23,500 cycles, so the limit holds only at four lanes and
+above.
+
+3. Units and Pipeline
+=====================
+
+3.1 Units
+---------
+
+Every unit is one module in one file named after it. The units, their
+instance names and their share of the size at four lanes are listed below.
+The cell counts are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 36 14
+
+   * - Module
+     - Instance
+     - Contents
+     - Cells
+   * - cdcs_ahb_regs
+     - u_ahb_regs
+     - AHB-Lite subordinate, registers, status, irq (hclk)
+     - 1,500
+   * - cdcs_cdc
+     - u_cdc
+     - request and acknowledge handshake, snapshot capture, status and reset
+       state crossings
+     - 400
+   * - cdcs_sequencer
+     - u_sequencer
+     - update phases, pass counter, block exponent, commit wait
+     - 1,500
+   * - cdcs_seed
+     - u_seed
+     - lane seeds and window step, one shared multiplier and a divider
+     - 1,500
+   * - cdcs_lane (x LANES)
+     - gen_lane[i].u_lane
+     - second-order phase recursion, 48 bits, load mux
+     - 700 each
+   * - cdcs_sincos (x LANES)
+     - gen_lane[i].u_sincos
+     - phase to cosine and sine, 24 bits, pipelined
+     - 7,000 each
+   * - cdcs_butterfly (x LANES/2)
+     - gen_butterfly[i].u_butterfly
+     - radix-2 butterfly, complex multiplier, window multiply, pre-shift,
+       peak detect
+     - 9,000 each
+   * - cdcs_work_memory
+     - u_work_memory
+     - address generation and 2,128 pin registers of buffers A and B
+     - 4,500
+   * - cdcs_bank_memory
+     - u_bank_memory
+     - 2,192 pin registers, role select, stall holding register, commit and
+       fade ports of banks X and Y
+     - 4,500
+   * - cdcs_crossfade
+     - u_crossfade
+     - 32 blend channels, bank role, skid register, link output
+     - 10,000
+   * - wrappers
+     - u_clock_mux_dsp, u_clock_mux_hclk, u_gate_lanes, u_gate_engine,
+       u_gate_fade, u_reset_sync
+     - cdcs_sram_256x128, cdcs_sram_128x64, cdcs_clock_gate, cdcs_clock_mux,
+       cdcs_sync, cdcs_reset_sync
+     - 300
+
+The table sums to about 73,000 cells at four lanes, 48,600 at two and
+121,800 at eight. The requirements expect the count to fall by about two
+fifths at two lanes, against one third here, so the lane share is probably
+larger than the table assumes.
+
+3.2 Sizing parameter
+--------------------
+
+The sizing parameter is LANES, with 2, 4 and 8 accepted and 4 the default.
+Other values are refused at elaboration, because the butterfly count
+B = LANES / 2 must divide 1,024 and the memory mapping assumes a power of
+two. The first synthesis counts the cells at 2, 4 and 8 lanes. LANES stays at
+4 until the planned size is settled, because the update-time limit fails at
+two lanes.
+
+3.3 Recursion loop
+------------------
+
+A lane makes one recursion step a cycle. Its loop is a 48-bit add, the load
+mux and the reset gate, from register to register, and no pipelining removes
+it. The logic budget of the loop is derived below at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clk_dsp period
+     - 709
+   * - Setup uncertainty
+     - -21
+   * - Clock-to-Q, derated
+     - about -95
+   * - Setup of the capturing flop
+     - -22
+   * - Left before the derate
+     - 571
+   * - Left for logic after the 5% derate (571 / 1.05)
+     - about 545
+
+A parallel-prefix adder of about eight logic levels at SS is required, and
+the loop may use SLVT cells.
+
+3.4 Bank read
+-------------
+
+A bank read carries the macro access, the wire to the read register and the
+role select in one cycle. The read register sits between its X and Y macros.
+The budget below rests on the macros' typical-only timing view, so it is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - clk_dsp period
+     - 709
+   * - Macro clock early (section 10.2)
+     - +60
+   * - Setup uncertainty
+     - -21
+   * - Macro access, 218 ps with the 10% macro derate
+     - -240
+   * - Setup of the read register
+     - -22
+   * - Left for the wire and the role select, before the 5% derate
+     - 486
+
+Without the early macro clock the same path keeps 426 ps.
+
+3.5 Cross-fade pipeline
+-----------------------
+
+A cross-fade word takes six cycles from the bank address register to the
+coef_data register at the east edge. The stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work done
+   * - 1
+     - address register to the pins of all 16 bank macros
+   * - 2
+     - macro read, role select, read register
+   * - 3
+     - difference (new - old), 17 bits per part
+   * - 4
+     - scale by the step number
+   * - 5
+     - add and round
+   * - 6
+     - wire to the east edge, coef_data register
+
+coef_ready loads only the output register and a one-word skid register. The
+pipeline behind them stalls on a registered copy of coef_ready. A macro
+output is valid only in the cycle after its access, so the word that leaves
+the macros on the first stall cycle is caught in a holding register beside
+the read register, and the read resumes from it. No beat is lost or
+repeated.
+
+3.6 Feed-forward units and clock gates
+--------------------------------------
+
+The sin/cos units and the butterflies are feed-forward. They are pipelined
+until every stage keeps 5% of the period as slack at placement at SS, with
+scan flops, clock gates, derates and uncertainty included. The sin/cos unit
+exports its latency as SINCOS_LATENCY, and the sequencer aligns the lane
+output with the buffer read by it.
+
+Three clock gates (cdcs_clock_gate on ICG cells, test enable scan_en) stop
+the lanes with their sin/cos units, the engine (butterflies and work-buffer
+pin registers) and the cross-fade between updates. The 24 macros are clocked
+from ungated clk_dsp.
+
+Cells are LVT by default. SLVT is used for the recursion loop and the read
+paths, on at most 25% of cells, and RVT where slack allows.
+
+4. Numerics
+===========
+
+4.1 Conventions
+---------------
+
+All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic
+(floor) right shift. Rounding half up by k bits is defined as
+``rshr(x, k) = (x + 2^(k-1)) >>> k`` for k > 0, and ``rshr(x, 0) = x``.
+
+4.2 Formats
+-----------
+
+The number formats are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Format
+   * - Dispersion A
+     - signed 48 bits, a = A / 2^48 turn per bin^2
+   * - Phase
+     - unsigned 48-bit fraction of a turn, wrapping mod 2^48
+   * - Bin k
+     - 0 to 2,047, f(k) = k for k < 1,024 and k - 2,048 above
+   * - Mantissa
+     - signed 24 bits
+   * - Complex point
+     - 48 bits, real part [23:0], imaginary part [47:24]
+   * - Sine, cosine and window weight
+     - signed 24 bits, Q1.22 (1.0 = 2^22)
+   * - Coefficient
+     - signed 16 bits per part, Q1.14 (1.0 = 16,384), real part [15:0],
+       imaginary part [31:16]
+
+The phase of H(k) is exactly ``A * f(k)^2 mod 2^48``.
+
+4.3 Lanes and seeds
+-------------------
+
+A lane holds phase, delta and d2, all 48 bits. ``load`` sets them to
+phase0, delta0 and delta2. ``step`` does ``phase <= phase + delta`` and
+``delta <= delta + d2``, mod 2^48. The lane gives phase[47:24] to its sin/cos
+unit, truncated. At two lanes a lane holds two interleaved recursion states
+and alternates between them at every step.
+
+A lane covering points u0, u0 + d, u0 + 2d and so on is seeded as shown
+below. All seeds are exact mod 2^48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Phase law
+     - phase0
+     - delta0
+     - delta2
+   * - Quadratic, A u^2
+     - A u0^2
+     - A (2 u0 d + d^2)
+     - 2 A d^2
+   * - Linear, p u
+     - p u0
+     - p d
+     - 0
+
+cdcs_seed computes the seeds with one shared multiplier, one after another,
+in the gap before every pass that uses the lanes.
+
+4.4 Sine and cosine
+-------------------
+
+The sin/cos unit takes a 24-bit unsigned phase p (2^24 per turn) and works
+as follows.
+
+1. Fold. ``neg = p[23] ^ p[22]``, and z0 is ``{p[22:0], 2'b00}``
+   sign-extended to 26 bits, so z0 lies in [-2^24, 2^24) at 2^26 per turn.
+2. Start. ``x0 = 10188014`` (round(K 2^24), with K the product of
+   1 / sqrt(1 + 2^-2i) for i = 0 to 23) and ``y0 = 0``. x, y and z are 26-bit
+   signed.
+3. Rotate. For i = 0 to 23, d = +1 when z >= 0 and -1 otherwise, and
+   ``x' = x - d (y >>> i)``, ``y' = y + d (x >>> i)``, ``z' = z - d ATAN[i]``.
+4. Output. ``cos = rshr(x, 2)`` and ``sin = rshr(y, 2)``, 24 bits. Both are
+   negated when neg is 1.
+
+ATAN[i] = round(atan(2^-i) / (2 pi) x 2^26) takes the values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 20 10 20
+
+   * - i
+     - ATAN[i]
+     - i
+     - ATAN[i]
+     - i
+     - ATAN[i]
+   * - 0
+     - 8,388,608
+     - 8
+     - 41,721
+     - 16
+     - 163
+   * - 1
+     - 4,952,084
+     - 9
+     - 20,861
+     - 17
+     - 81
+   * - 2
+     - 2,616,545
+     - 10
+     - 10,430
+     - 18
+     - 41
+   * - 3
+     - 1,328,199
+     - 11
+     - 5,215
+     - 19
+     - 20
+   * - 4
+     - 666,677
+     - 12
+     - 2,608
+     - 20
+     - 10
+   * - 5
+     - 333,664
+     - 13
+     - 1,304
+     - 21
+     - 5
+   * - 6
+     - 166,872
+     - 14
+     - 652
+     - 22
+     - 3
+   * - 7
+     - 83,441
+     - 15
+     - 326
+     - 23
+     - 1
+
+The unit is a pure pipeline of fixed latency, one or two iterations a stage.
+Its data registers have no reset, and the sequencer tracks which outputs are
+valid.
+
+4.5 Transform
+-------------
+
+Both transforms have N = 2,048 points and 11 radix-2 stages, decimation in
+time, with input in natural order and output in bit-reversed order. In stage
+s (0 to 10), with h = 1,024 >> s, butterfly (g, j) with g < 2^s and j < h
+works on p = 2hg + j:
+
+* inputs a = x[p] and b = x[p + h],
+* twiddle exponent e = rev_s(g) h, where rev_s reverses s bits (e = 0 at
+  stage 0),
+* t = b W^e, then x[p] = a + t and x[p + h] = a - t.
+
+W^e = cos(phi) + j sin(phi), with phi = +e / 2,048 turn in the inverse
+transform and -e / 2,048 turn in the forward one. The lane phase of a twiddle
+is therefore +e 2^37 or -e 2^37 mod 2^48. After stage 10, x[p] holds the
+value of index rev_11(p).
+
+Passes 0 to 10 are the inverse stages and passes 11 to 21 the forward
+stages. Pass 0 takes its inputs from the lanes (a = H(j), b = H(j + 1,024)
+for butterfly (0, j)). Pass 11 applies the window, and pass 21 writes the
+bank instead of a work buffer.
+
+4.6 Butterfly and block floating point
+--------------------------------------
+
+Every butterfly works on each real component in the steps below.
+
+1. Pre-shift. ``a_s = rshr(a, sh)`` and ``b_s = rshr(b, sh)``, with sh in
+   {0, 1, 2}. Pass 0 always uses sh = 1.
+2. Twiddle, in passes 1 to 10 and 12 to 21.
+   ``t_re = rshr(b_re c - b_im s, 22)`` and
+   ``t_im = rshr(b_re s + b_im c, 22)``, with c and s the lane's cosine and
+   sine. Passes 0 and 11 use t = b_s without a multiply.
+3. Window, in pass 11 only. ``a = rshr(a_s wa, 22)`` and
+   ``t = rshr(b_s wb, 22)``, with the weights of section 4.7.
+4. Outputs. ``out0 = a + t`` and ``out1 = a - t``, 24 bits.
+5. Peak. For every output component of the pass, ``mag(x) = x[23] ? ~x : x``
+   on 23 bits, and all of them are ORed into the pass peak.
+
+The next pass uses sh = 2 when peak[22] is 1, sh = 1 when peak[21] is 1, and
+sh = 0 otherwise. After the pre-shift every component is at most 2^21 in
+magnitude, to within rounding, so an output stays below
+2^21 (1 + sqrt 2) < 2^23 and needs no saturation. The block exponent E is the sum of every pass's sh, pass 0's
+included. It is kept in a register beside each buffer and carried through the
+passes.
+
+4.7 Window
+----------
+
+The time index n (0 to 2,047) gives t = n for n < 1,024 and t = n - 2,048
+above, and u = abs(t) (0 to 1,024). N1 = WIN_FLAT and T = WIN_TAPER. The
+weights are Q1.22:
+
+* w = 2^22 where u < N1,
+* w = 0 where u >= N1 + T (compared on 12 bits, without wrap),
+* w = (2^22 + cos) >>> 1 elsewhere, with cos from the window lane.
+
+The taper phase is (u - N1) stepw turns, with stepw = floor(2^47 / T) as a
+48-bit fraction of a turn (stepw = 2^48 - 1 when T = 0, where no taper point
+exists). cdcs_seed forms stepw by a restoring division at the start of every
+update. A window lane covering u0, u0 + d and so on (d = +1 or -1) is seeded
+with phase0 = (u0 - N1) stepw, delta0 = d stepw and delta2 = 0, mod 2^48.
+Because the phase is exact mod 2^48, seeding at the first point of the pass
+gives the same taper phases as seeding at the first taper point.
+
+With WIN_FLAT and WIN_TAPER at their reset values every weight is 0, so every
+coefficient of the set is 0.
+
+4.8 Commit rounding
+-------------------
+
+Every component z of the pass 21 outputs is scaled by k = 19 - E. It becomes
+``rshr(z, k)`` when k > 0 and ``z << -k`` otherwise, and is then saturated to
+[-32,768, 32,767]. The shift folds the 1/N of the inverse transform and the
+Q1.22 to Q1.14 change into the block exponent.
+
+4.9 Cross-fade blend
+--------------------
+
+Step s sends, for every coefficient and each 16-bit part,
+``c = old + (((new - old) s + 8) >>> 4)`` for s = 1 to 15, and ``c = new``
+by a select for s = 16. The difference has 17 bits. The result always lies
+between old and new, so it needs no saturation.
+
+5. Memories
+===========
+
+5.1 Macros
+----------
+
+Two macro types from the ASAP7 platform are used. Both have one port, pins on
+one long edge on M4, and a typical-only timing view with 218 ps of access,
+50 ps of setup and 50 ps of hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 48
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Buffers A, B
+     - fakeram_256x128, 16.72 x 84 um
+     - 4 each
+     - 1,024 words of two points, bits [127:96] unused
+   * - Banks X, Y
+     - fakeram7_128x64, 16.72 x 21.6 um
+     - 8 each
+     - 1,024 words of two coefficients
+
+Every macro input is driven by a register placed at the macro pins, and
+every macro output is captured by a register beside it. Only the role select
+lies between the bank outputs and their registers.
+
+The kit's macro model ORs a write into the stored word, and the kit ships
+only an empty stub for fakeram7_128x64. The project therefore has its own
+model of each macro, used in every RTL and netlist simulation. It
+overwrites on a write, returns the old word on a read during a write, gives
+rd_out only in the cycle after an access with ce_in at 1, and gives X on
+rd_out in any other cycle.
+
+5.2 Work buffers
+----------------
+
+A work-buffer word (128 bits) holds point 0 in [47:0] and point 1 in
+[95:48], with [127:96] at 0. In the numbering of stage s, word
+b = g h + j holds the inputs (x[p], x[p + h]) of butterfly (g, j).
+
+Word b is stored in both buffers and in every pass at
+
+* macro M(b) = {parity(b & 0x155), parity(b & 0x3FF)}, two bits, MSB first,
+* address b[9:2].
+
+The mapping is a bijection. Every cycle's reads and every cycle's writes fall
+in distinct macros at 2, 4 and 8 lanes, which the model checks exhaustively.
+The address mapping absorbs every reordering, so no pass exists for the
+weights, the window or the bit reversal.
+
+5.3 Pass schedule
+-----------------
+
+For stages s <= 9, with hh = h / 2, pair q (0 to 511) is made of
+m = q / hh, j = q mod hh and g = rev_s(m). It holds butterflies (g, j) and
+(g, j + hh), which share the twiddle exponent e = m h. The pair reads words
+b and b + hh (b = g h + j). It writes word b = (out0 of (g, j), out0 of
+(g, j + hh)) and word b + hh = (out1 of (g, j), out1 of (g, j + hh)), both in
+the numbering of stage s + 1.
+
+In stage 10, pair q is made of g = rev_10(2q) and g + 512, with twiddle
+exponents 2q and 2q + 1, and reads words g and g + 512. The inverse stage 10
+writes words 2q (out0 and out1 of g) and 2q + 1 (of g + 512) in the numbering
+of the forward stage 0.
+
+The pairs of each cycle c are listed below for each lane count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - LANES (B)
+     - Pairs of cycle c
+   * - 2 (1)
+     - butterfly c mod 2 of pair c / 2, with the pair's two words written
+       one a cycle after both butterflies, through a holding register
+   * - 4 (2)
+     - pair c
+   * - 8 (4)
+     - q and q + qq with qq = hh / 2 and q = (c / qq) hh + c mod qq in
+       stages s <= 8, c and c + 256 in stage 9, and 2c and 2c + 1 in
+       stage 10
+
+At four lanes, lanes 0 and 1 feed butterfly 0 and lanes 2 and 3 feed
+butterfly 1. Their use by pass is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pass
+     - Lane use at four lanes
+   * - 0
+     - quadratic seeds with A and d = 1: lane 0 bins c, lane 1 bins
+       1,024 + c (f from -1,024), lane 2 bins 512 + c, lane 3 bins
+       1,536 + c (f from -512)
+   * - 11
+     - window phases: n = c and c + 1,024 (u = c and 1,024 - c) for
+       butterfly 0, n = c + 512 and c + 1,536 (u = 512 + c and 512 - c) for
+       butterfly 1, d = +1, -1, +1, -1
+   * - Other
+     - twiddles on lanes 0 and 2. In stages s <= 9 the lane steps by h once
+       every hh cycles, and in stage 10 butterfly 0 takes 2c and butterfly 1
+       takes 2c + 1, stepping by 2 every cycle
+
+5.4 Banks and the commit
+------------------------
+
+A bank word (64 bits) of macro m at address w holds coefficient 16w + 2m in
+[31:0] and 16w + 2m + 1 in [63:32]. Beat w of a fade step therefore reads
+address w in all 16 bank macros, and bank row m carries
+coef_data[64m+63:64m].
+
+The forward stage 10 pair q makes coefficients k = 2q (out0 of g),
+k + 1 (out0 of g + 512), k + 1,024 (out1 of g) and k + 1,025 (out1 of
+g + 512). The lower word (k, k + 1) goes to macro (k >> 1) & 7 at address
+k >> 4. The upper word (k + 1,024, k + 1,025) goes to the same macro at
+address (k >> 4) + 64, and the macro has one port and no write mask. The
+lower words are therefore written at once, and the upper words are held for
+one cycle in a holding register of LANES / 4 words (two half words at two
+lanes). They are written in the next cycle, while that cycle's lower words go
+to other macros. No macro gets two writes in one cycle.
+
+The commit ports of cdcs_bank_memory take, for each macro m of the shadow
+bank, commit_we[m], commit_addr[7m+6:7m] and commit_data[64m+63:64m], and
+route them by the role. The fade port takes one address for all 16 macros
+and returns the committed and the shadow words in the read registers.
+
+6. Clocks
+=========
+
+The clocks are listed below. hclk is asynchronous to clk_dsp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 26 48
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - clk_dsp
+     - 709 ps
+     - DSP core PLL, entering at the PLL keep-out
+     - lanes, engine, memories, cross-fade and sequencer, reset rst_dsp_n
+   * - hclk
+     - 2,500 ps
+     - fabric
+     - AHB-Lite registers, reset hresetn
+   * - clk_scan
+     - 10,000 ps
+     - tester
+     - every scan flop in mode shift
+
+Setup uncertainty is 21 ps on clk_dsp, 75 ps on hclk and 75 ps on clk_scan,
+and hold uncertainty 8 ps on each. Derates are 5% on cells and nets, early
+and late, and 10% on the macros, whose view is typical only. Setup is closed
+at SS (0.63 V, 100 C), and hold at SS and FF. TT is timed as well.
+
+The crossings are the request and acknowledge levels and the status and reset
+levels, each through a two-flop synchronizer (cdcs_sync), and the snapshot
+words, held stable and qualified by the synchronized request. Each crossing
+path is bounded by a maximum delay of 709 ps that ignores clock latency, and
+its hold check is cut. This exception is safe because every such path carries
+a single level change or a word that is held stable until the synchronized
+level that qualifies it has settled.
+
+7. Resets
+=========
+
+7.1 Reset scheme
+----------------
+
+Each domain has its own reset, used by the registers as a synchronous input,
+because no ASAP7 scan flop has an asynchronous clear. hresetn is released
+synchronously to hclk by the system, as AMBA requires, so the hclk domain uses
+it directly and leaves reset on the same edge as the bus manager. rst_dsp_n
+is asynchronous. It passes through cdcs_reset_sync, two flops that clear
+asynchronously, stay out of the scan chains and release after two clk_dsp
+edges. The synchronized reset is ORed into every clock gate's enable, so gated
+units see it. Each domain's reset state crosses to the other through a
+synchronizer.
+
+7.2 Minimum lengths
+-------------------
+
+The minimum length of each reset is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum low
+     - What it must cover
+   * - rst_dsp_n
+     - 12 ns
+     - 16 clk_dsp edges and 4 hclk edges
+   * - hresetn
+     - 4 hclk cycles
+     - 4 hclk edges
+
+In clk_dsp the synchronized reset asserts at once. Every clock-gate latch then
+opens within one edge, one gated edge loads the reset values, and the release
+takes two edges, so four edges suffice. Sixteen edges (11.3 ns) are
+required, which leaves margin for the distribution of the reset. The reset state must
+also reach the hclk side, where it stops START and aborts the handshake. It
+passes a two-flop synchronizer, so it must span four hclk edges (10 ns): one
+that may go metastable, two through the synchronizer and one at which the
+refusal and abort act. A window of 12 ns holds at least floor(12 / 0.709) = 16
+clk_dsp edges and floor(12 / 2.5) = 4 hclk edges whatever the phase, so
+12 ns covers both.
+
+hresetn clears the request at its first edge. The low request reaches
+clk_dsp within two clk_dsp edges, the acknowledge falls one edge later, and
+two more hclk edges carry the low acknowledge back through its synchronizer.
+With four hclk cycles no stale acknowledge is seen after the release. The
+hresetn state reaches clk_dsp within the first hclk cycle.
+
+7.3 A reset of one domain alone
+-------------------------------
+
+A clk_dsp reset alone aborts a running update and any fade, and drops
+coef_valid. The bank contents stay, but the role returns to X committed and no
+set counts as committed, so the next update sends step 16 only. The hclk side
+sees the reset state as STATUS.DSP_RESET. While it is set, a START is refused,
+and a request in flight is dropped and flagged as aborted. After a clk_dsp
+reset the request edge detector starts at 1, so a request that was left high
+never starts an update.
+
+An hclk reset alone clears the registers and the request, but it does not stop
+clk_dsp. An update that is already running continues to its commit and fade.
+Its request has been dropped, so its commit raises no acknowledge and its DONE
+is never set. A START accepted after the reset raises a new request while that
+update may still run. The clk_dsp side holds such a request until the running
+update has committed, and then starts it with its own snapshot, so two
+settings are never mixed. While the hresetn state is asserted in clk_dsp, no
+update starts.
+
+The outcome at the ports of each reset, alone and together, is given in
+*Deodar-CDCS Interface*, section 8.
+
+8. Modes and Scan
+=================
+
+The modes are func and shift. A clock mux (cdcs_clock_mux) at the root of
+each domain selects clk_scan when scan_mode is 1. Mode func defines clk_dsp
+and hclk only, with scan_mode and scan_en held at 0. Mode shift defines
+clk_scan only, with scan_mode and scan_en held at 1 and both resets held
+inactive.
+
+Every register except the reset synchronizer's flops is a scan flop (SDFH,
+whose QN output inverts the chain). The macros are not in the chains. There
+are 16 chains, 15 in clk_dsp and one in hclk, so no chain crosses domains.
+The chains are stitched by placement after global placement and balanced to
+within 10% in clk_dsp. scan_en has its own buffer tree. Until the chains are
+stitched, scan_in is unused and scan_out is tied to 0. A shift simulation
+flushes every chain.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of width to height 1 : 1.3 at 62% starting
+utilization. Utilization counts standard-cell area after scan plus macro area
+over the core less the keep-out. The first estimate of the core is derived
+below. It is fixed at RTL freeze from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - Standard cells after scan (estimate)
+     - 10,200 um2
+   * - 8 x fakeram_256x128 (1,404.5 um2 each)
+     - 11,236 um2
+   * - 16 x fakeram7_128x64 (361.2 um2 each)
+     - 5,778 um2
+   * - Placed area at 62%: (10,200 + 17,014) / 0.62
+     - 43,894 um2
+   * - PLL keep-out, 35 x 35 um
+     - 1,225 um2
+   * - Core
+     - 45,119 um2, about 186 x 242 um
+
+9.2 Arrangement
+---------------
+
+The first floorplan follows the data flow from the northwest to the east.
+
+* **PLL keep-out.** 35 x 35 um at the northwest corner, with a placement
+  blockage and routing obstructions on M1 to M9. No cells, rows, signal wires
+  or supply straps lie in it. The PLL's analog supply and loop filter sit
+  there.
+* **Control band.** Along the north edge east of the keep-out: the AHB-Lite
+  registers, the crossing, the sequencer and the seed unit.
+* **Work buffers.** A in the west and B in the centre, each as two stacks of
+  two macros facing a pin-register channel of about 14 um. The left stack is
+  mirrored (MY) and the right one is not (R0). The butterflies lie between A
+  and B, and the lanes with their sin/cos units lie above the stacks, below
+  the control band.
+* **Banks.** Two columns of eight in the east. Y has its pins facing east
+  (MY) and X its pins facing west (R0), with the read registers and blend
+  logic in the channel between them. Row i of X sits beside row i of Y, and
+  the coef_data registers of row i stand in a strip at the east edge beside
+  that row.
+
+Macros are placed on the routing grid with halos for their pin registers.
+Soft placement blockages keep other logic out of the mouths of the channels.
+Signals route on M1 to M7.
+
+9.3 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edge
+     - Pins
+   * - North
+     - AHB-Lite and irq east of the keep-out, and clk_dsp at the keep-out's
+       east side
+   * - East
+     - coef_valid, coef_ready, coef_last, coef_data[511:0] and
+       eq_block_start, with coef_data[64i+63:64i] beside bank row i
+   * - West, below the keep-out
+     - rst_dsp_n, clk_scan, scan_mode, scan_en, scan_in[15:0],
+       scan_out[15:0]
+
+10. Clock Tree and Skew Plan
+============================
+
+10.1 Tree
+---------
+
+clk_dsp enters on the north edge at the east side of the PLL keep-out, about
+330 um of Manhattan distance from the farthest bank macro. A trunk on M6 and
+M7 with double width and spacing runs from the root to the centre of the
+macro area, and the tree is built below it. The insertion delay of clk_dsp is
+at most 380 ps, its skew at most 60 ps apart from the scheduled offsets, and
+every scheduled offset is met within 15 ps.
+
+10.2 Scheduled offsets
+----------------------
+
+The scheduled offsets are listed below. They are counted from the mean
+arrival of the domain's clock at its registers. The achieved values are
+reported from the routed, extracted tree at every corner, in the README and
+the runs records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 12 10 36
+
+   * - Offset
+     - Sinks
+     - SS
+     - FF
+     - Tolerance
+     - Reason
+   * - Macro early
+     - clock pins of all 24 macros
+     - -60 ps
+     - -35 ps
+     - +/-15 ps
+     - Gives the bank and buffer reads 60 ps and pays most of the macros'
+       50 ps input hold. The write side can afford it because every macro
+       input comes from a pin register beside the macro.
+   * - None
+     - port registers of coef_*, eq_block_start and AHB-Lite
+     - 0 ps
+     - 0 ps
+     - +/-15 ps
+     - The port budgets count from the mean arrival.
+
+The macros are taken off the register tree before clock tree synthesis and
+hung on a branch tapped higher on the trunk, so they arrive early. The FF
+value follows from the branch's cells and wire at about 0.6 of the SS value,
+so it is planned and reported at its own corner.
+
+10.3 Hold buffers
+-----------------
+
+With the macros 35 ps early at FF, hold at a macro input is only a few ps
+positive, and negative at the edge of the tolerance (estimate, typical-only
+macro view). One hold buffer is therefore budgeted for each macro input, as
+derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Value
+   * - Inputs of a fakeram_256x128 (clk excluded): 1 + 1 + 8 + 128
+     - 138
+   * - Inputs of a fakeram7_128x64 (clk excluded): 1 + 1 + 7 + 64
+     - 73
+   * - All macro inputs: 8 x 138 + 16 x 73
+     - 2,272
+   * - Buffer area at 0.073 um2 each
+     - about 170 um2
+   * - Share of 10,200 um2 of cells
+     - 1.6%
+   * - The specification's limit
+     - 7% (714 um2)
+
+Hold buffers are measured as a share of the final standard-cell area. The
+measured share is reported in the README and the runs records.
+
+11. Power Grid
+==============
+
+The grid uses the layers listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard-cell rails
+   * - M5, M6
+     - straps over the logic, and over the macros to join their M4 supply
+       pins
+   * - M7
+     - straps over the macros and the logic
+   * - M8, M9
+     - power only, forming the block's supply pins
+
+Static IR drop is at most 3% on each rail. For the analysis each
+fakeram_256x128 draws 8 mW and each fakeram7_128x64 4 mW. The density this
+gives is derived below as an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - Area
+     - Power
+     - Area
+     - Density
+   * - Whole core
+     - 128 mW
+     - 45,100 um2
+     - 2.8 W/mm2
+   * - Work buffers with their channels (2 x 47.4 x 168 um)
+     - 64 mW
+     - 15,900 um2
+     - 4.0 W/mm2
+   * - Bank columns with their channel
+     - 64 mW
+     - about 10,700 um2
+     - about 6 W/mm2
+
+Because of these densities the grid is sized from a drop analysis on the
+floorplan, before the outline is frozen. The bank columns get wider and denser
+M7, M8 and M9 straps than the rest. The power sources are points on every M9
+strap at a 20 um pitch, standing for the parent's straps above, and the parent
+must connect to every M9 strap at those points. The 3% is the block's own
+share, and the parent's drop down to the M9 straps adds to it. The measured
+drop is reported in the README and the runs records.
