@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// cdcs_clock_gate.sv  Integrated clock gate on the ASAP7 ICG cell
+// ----------------------------------------------------------------------------
+
+module cdcs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

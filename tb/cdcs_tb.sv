@@ -1,0 +1,1990 @@
+// ----------------------------------------------------------------------------
+// cdcs_tb.sv  Top-level testbench of the coefficient synthesizer
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module cdcs_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // Register offsets
+  localparam logic [11:0] CTRL      = 12'h000;
+  localparam logic [11:0] STATUS    = 12'h004;
+  localparam logic [11:0] DISP_LO   = 12'h008;
+  localparam logic [11:0] DISP_HI   = 12'h00C;
+  localparam logic [11:0] WIN_FLAT  = 12'h010;
+  localparam logic [11:0] WIN_TAPER = 12'h014;
+  localparam logic [11:0] ID        = 12'h018;
+
+  localparam logic [31:0] ID_VALUE  = 32'hCDC5_0104;
+
+  // CTRL bits
+  localparam logic [31:0] START      = 32'h0000_0001;
+  localparam logic [31:0] IRQ_ENABLE = 32'h0000_0002;
+
+  // STATUS bits
+  localparam logic [31:0] BUSY          = 32'h0000_0001;
+  localparam logic [31:0] SYNTH         = 32'h0000_0002;
+  localparam logic [31:0] COMMIT_WAIT   = 32'h0000_0004;
+  localparam logic [31:0] FADING        = 32'h0000_0008;
+  localparam logic [31:0] SET_VALID     = 32'h0000_0010;
+  localparam logic [31:0] DSP_RESET     = 32'h0000_0020;
+  localparam logic [31:0] DONE          = 32'h0000_0100;
+  localparam logic [31:0] REFUSED_BUSY  = 32'h0000_0200;
+  localparam logic [31:0] REFUSED_RESET = 32'h0000_0400;
+  localparam logic [31:0] ABORTED       = 32'h0000_0800;
+  localparam logic [31:0] FLAGS         = 32'h0000_0F00;
+  localparam logic [31:0] ALL           = 32'hFFFF_FFFF;
+
+  // AHB-Lite encodings
+  localparam logic [1:0] HTRANS_IDLE   = 2'b00;
+  localparam logic [1:0] HTRANS_BUSY   = 2'b01;
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ    = 2'b11;
+  localparam logic [2:0] WORD          = 3'd2;
+
+  // Link and fade
+  localparam int COEFFICIENTS = 2048;
+  localparam int BEATS        = 128;
+  localparam int STEPS        = 16;
+
+  // Timing
+  localparam real HCLK_PERIOD      = 2.5;
+  localparam real DRIVE_DELAY      = 0.4;
+  localparam real DSP_RESET_NS     = 12.0;
+  localparam int  AHB_RESET_CYCLES = 4;
+  localparam int  UPDATE_LIMIT     = 16000;
+  localparam int  FADE_LIMIT       = 12000;
+
+  // Error reporting
+  localparam int ERROR_PRINTS = 25;
+  localparam int ERROR_STOP   = 60;
+
+  // ==========================================================================
+  // Coefficient cases
+  // ==========================================================================
+
+  localparam int CASES          = 7;
+  localparam int ZERO           = 0;
+  localparam int TYPICAL        = 1;
+  localparam int LARGEST        = 2;
+  localparam int MOST_NEGATIVE  = 3;
+  localparam int SMALL_NEGATIVE = 4;
+  localparam int MID_POSITIVE   = 5;
+  localparam int MID_NEGATIVE   = 6;
+
+  string       case_name  [CASES];
+  logic [47:0] case_disp  [CASES];
+  logic [10:0] case_flat  [CASES];
+  logic [10:0] case_taper [CASES];
+  logic [31:0] case_set   [CASES][COEFFICIENTS];
+  string       case_folder;
+
+  // largest has the shortest window, zero and small_negative the longest
+  task automatic define_cases();
+    case_name[ZERO]           = "zero";           case_disp[ZERO]           = 48'h0000_0000_0000;
+    case_name[TYPICAL]        = "typical";        case_disp[TYPICAL]        = 48'h0000_00A3_D70A;
+    case_name[LARGEST]        = "largest";        case_disp[LARGEST]        = 48'h7FFF_FFFF_FFFF;
+    case_name[MOST_NEGATIVE]  = "most_negative";  case_disp[MOST_NEGATIVE]  = 48'h8000_0000_0000;
+    case_name[SMALL_NEGATIVE] = "small_negative"; case_disp[SMALL_NEGATIVE] = 48'hFFFF_FFF0_0000;
+    case_name[MID_POSITIVE]   = "mid_positive";   case_disp[MID_POSITIVE]   = 48'h0006_4000_0000;
+    case_name[MID_NEGATIVE]   = "mid_negative";   case_disp[MID_NEGATIVE]   = 48'hFFFD_8000_0000;
+
+    case_flat[ZERO]           = 11'd1024;         case_taper[ZERO]           = 11'd0;
+    case_flat[TYPICAL]        = 11'd600;          case_taper[TYPICAL]        = 11'd300;
+    case_flat[LARGEST]        = 11'd0;            case_taper[LARGEST]        = 11'd1;
+    case_flat[MOST_NEGATIVE]  = 11'd200;          case_taper[MOST_NEGATIVE]  = 11'd824;
+    case_flat[SMALL_NEGATIVE] = 11'd1024;         case_taper[SMALL_NEGATIVE] = 11'd0;
+    case_flat[MID_POSITIVE]   = 11'd448;          case_taper[MID_POSITIVE]   = 11'd256;
+    case_flat[MID_NEGATIVE]   = 11'd320;          case_taper[MID_NEGATIVE]   = 11'd384;
+  endtask
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic        hclk;
+  logic        hresetn;
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  wire         hready;
+  logic [31:0] hwdata;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+  wire         irq;
+
+  logic        clk_dsp;
+  wire         coef_valid;
+  logic        coef_ready;
+  wire         coef_last;
+  wire [511:0] coef_data;
+  logic        eq_block_start;
+
+  logic        rst_dsp_n;
+  logic        clk_scan;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  wire  [15:0] scan_out;
+
+  cdcs dut (
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hready         (hready),
+    .hwdata         (hwdata),
+    .hrdata         (hrdata),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .irq            (irq),
+    .clk_dsp        (clk_dsp),
+    .coef_valid     (coef_valid),
+    .coef_ready     (coef_ready),
+    .coef_last      (coef_last),
+    .coef_data      (coef_data),
+    .eq_block_start (eq_block_start),
+    .rst_dsp_n      (rst_dsp_n),
+    .clk_scan       (clk_scan),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // The bench is the interconnect: hready comes from whichever subordinate owns the data phase
+  logic data_to_other;
+  logic other_ready;
+
+  assign hready = data_to_other ? other_ready : hreadyout;
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string test;
+  real   dsp_period;
+  real   dsp_reset_length;
+  int    errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= ERROR_PRINTS)
+      $display("ERROR %0.3f ns [%s] %s", $realtime, test, message);
+    if (errors == ERROR_STOP) begin
+      $display("BENCH FAIL %0d errors in run %s", errors, test);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns [%s] %s", $realtime, test, message);
+  endfunction
+
+  function automatic string hex(logic [31:0] value);
+    return $sformatf("%08h", value);
+  endfunction
+
+  // ==========================================================================
+  // Expected sets
+  // ==========================================================================
+
+  // The table above must agree with cases.txt, which lists each case as
+  // name, A in hex, N1 and T
+  task automatic check_case_list();
+    string  path;
+    string  line;
+    string  name;
+    longint disp;
+    int     flat;
+    int     taper;
+    int     file;
+    int     found;
+    bit     listed [CASES];
+
+    path = {case_folder, "/cases.txt"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    for (int i = 0; i < CASES; i++)
+      listed[i] = 1'b0;
+    while (!$feof(file)) begin
+      line  = "";
+      found = $fgets(line, file);
+      if (found == 0 || line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      found = $sscanf(line, "%s %h %d %d", name, disp, flat, taper);
+      if (found != 4)
+        continue;
+      for (int i = 0; i < CASES; i++)
+        if (name == case_name[i]) begin
+          listed[i] = 1'b1;
+          if (disp[47:0] != case_disp[i] || flat != int'(case_flat[i]) || taper != int'(case_taper[i]))
+            fail($sformatf("%s lists %s as A %012h N1 %0d T %0d, the bench uses A %012h N1 %0d T %0d",
+                           path, name, disp[47:0], flat, taper, case_disp[i], case_flat[i], case_taper[i]));
+        end
+    end
+    $fclose(file);
+    for (int i = 0; i < CASES; i++)
+      if (!listed[i])
+        fail({path, " does not list ", case_name[i]});
+  endtask
+
+  // Each set file must hold exactly 2,048 data lines
+  task automatic load_case(int index);
+    string       path;
+    string       line;
+    int          file;
+    int          lines;
+    int          found;
+    logic [31:0] words [COEFFICIENTS];
+
+    path = {case_folder, "/set_", case_name[index], ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"cannot read ", path});
+      return;
+    end
+    lines = 0;
+    while (!$feof(file)) begin
+      line  = "";
+      found = $fgets(line, file);
+      if (found == 0 || line.len() == 0 || line[0] == "\n" || line[0] == "\r")
+        continue;
+      if (line.len() >= 2 && line.substr(0, 1) == "//")
+        continue;
+      lines++;
+    end
+    $fclose(file);
+    if (lines != COEFFICIENTS) begin
+      fail($sformatf("%s holds %0d coefficients, not %0d", path, lines, COEFFICIENTS));
+      return;
+    end
+    $readmemh(path, words);
+    for (int k = 0; k < COEFFICIENTS; k++)
+      case_set[index][k] = words[k];
+  endtask
+
+  // ==========================================================================
+  // Link model and equalizer
+  // ==========================================================================
+
+  typedef enum int {LINK_IDLE, LINK_SEND, LINK_WAIT} link_state_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_POSITIONS, READY_RANDOM} ready_mode_t;
+
+  typedef struct {
+    int index;
+    int start_cycle;
+    bit measure;
+  } request_t;
+
+  // Model state
+  link_state_t  link_state;
+  request_t     pending [$];
+  int           fade_new;
+  int           fade_old;
+  int           fade_step;
+  int           beat;
+  bit           set_valid_model;
+  int           committed;
+  bit           held;
+  logic [511:0] held_data;
+  logic         held_last;
+  bit           beat_stalled;
+  int           step_first_cycle;
+  bit           step_ready_high;
+
+  // Counters for the sequences
+  longint       dsp_cycle;
+  int           dsp_low_edges;
+  bit           dsp_known;
+  int           fades_started;
+  int           fades_done;
+  int           steps_done;
+  int           beats_done;
+  real          reset_fall_time;
+  int           update_cycles_last;
+  int           update_cycles_max;
+  int           step_cycles_max;
+  bit           measure_steps;
+  bit [BEATS-1:0] stalled_positions;
+
+  // Equalizer behaviour
+  ready_mode_t  ready_mode;
+  int           strobe_delay;
+  int           strobe_delays [STEPS + 1];
+  bit           strobe_hold;
+  int           hold_step;
+  bit           strobe_request;
+  bit [BEATS-1:0] strobe_beats;
+  bit           strobe_sent;
+  int           strobe_lengths [STEPS + 1];
+  int           strobe_left;
+  int           release_wait;
+  int           strobe_beat_done;
+  int           wait_count;
+  int           stall_left;
+  logic [15:0]  lfsr;
+
+  function automatic logic [15:0] blend(logic [15:0] old_part, logic [15:0] new_part, int step);
+    int old_value;
+    int new_value;
+    old_value = int'($signed(old_part));
+    new_value = int'($signed(new_part));
+    return 16'(old_value + (((new_value - old_value) * step + 8) >>> 4));
+  endfunction
+
+  function automatic logic [31:0] expected_coefficient(int k);
+    logic [31:0] new_word;
+    logic [31:0] old_word;
+    new_word = case_set[fade_new][k];
+    if (fade_step == STEPS)
+      return new_word;
+    old_word = case_set[fade_old][k];
+    return {blend(old_word[31:16], new_word[31:16], fade_step), blend(old_word[15:0], new_word[15:0], fade_step)};
+  endfunction
+
+  function automatic void link_abort();
+    link_state      = LINK_IDLE;
+    set_valid_model = 1'b0;
+    held            = 1'b0;
+    pending.delete();
+  endfunction
+
+  function automatic void begin_fade();
+    request_t request;
+    request   = pending.pop_front();
+    fade_new  = request.index;
+    fade_old  = committed;
+    fade_step = set_valid_model ? 1 : STEPS;
+    beat      = 0;
+    link_state = LINK_SEND;
+    strobe_beat_done = -1;
+    fades_started++;
+    if (request.measure) begin
+      update_cycles_last = int'(dsp_cycle - 1) - request.start_cycle;
+      if (update_cycles_last > update_cycles_max)
+        update_cycles_max = update_cycles_last;
+    end
+  endfunction
+
+  function automatic void accept_beat(logic [511:0] data, logic last);
+    logic [31:0] expected;
+    logic [31:0] seen;
+    int          k;
+
+    for (int i = 0; i < 16; i++) begin
+      k        = 16 * beat + i;
+      expected = expected_coefficient(k);
+      seen     = data[32 * i +: 32];
+      if (seen !== expected) begin
+        fail($sformatf("%s step %0d beat %0d coefficient %0d: expected re %0d im %0d, got re %0d im %0d (%s over %s)",
+                       case_name[fade_new], fade_step, beat, k,
+                       $signed(expected[15:0]), $signed(expected[31:16]), $signed(seen[15:0]), $signed(seen[31:16]),
+                       case_name[fade_new], fade_step == STEPS ? "nothing" : case_name[fade_old]));
+        break;
+      end
+    end
+    if (last !== (beat == BEATS - 1))
+      fail($sformatf("coef_last is %b on beat %0d of step %0d", last, beat, fade_step));
+
+    if (beat == 0) begin
+      step_first_cycle = int'(dsp_cycle);
+      step_ready_high  = 1'b1;
+    end
+    if (beat_stalled)
+      stalled_positions[beat] = 1'b1;
+    beat_stalled = 1'b0;
+    beats_done++;
+    beat++;
+    if (beat == BEATS) begin
+      if (step_ready_high && int'(dsp_cycle) - step_first_cycle + 1 != BEATS)
+        fail($sformatf("step %0d took %0d cycles with coef_ready high", fade_step, int'(dsp_cycle) - step_first_cycle + 1));
+      if (measure_steps && step_ready_high && int'(dsp_cycle) - step_first_cycle + 1 > step_cycles_max)
+        step_cycles_max = int'(dsp_cycle) - step_first_cycle + 1;
+      steps_done++;
+      link_state  = LINK_WAIT;
+      wait_count  = 0;
+      strobe_sent = 1'b0;
+    end
+  endfunction
+
+  function automatic void accept_strobe();
+    if (fade_step == STEPS) begin
+      committed       = fade_new;
+      set_valid_model = 1'b1;
+      link_state      = LINK_IDLE;
+      fades_done++;
+    end else begin
+      fade_step++;
+      beat             = 0;
+      link_state       = LINK_SEND;
+      strobe_beat_done = -1;
+      release_wait     = 0;
+    end
+  endfunction
+
+  function automatic void link_check(logic valid, logic ready, logic last, logic strobe, logic [511:0] data);
+    if ($isunknown(valid))
+      fail("coef_valid is unknown");
+
+    // A stalled beat stays, unchanged
+    if (held) begin
+      if (valid !== 1'b1)
+        fail($sformatf("coef_valid fell before beat %0d of step %0d was accepted", beat, fade_step));
+      else if (data !== held_data || last !== held_last)
+        fail($sformatf("beat %0d of step %0d changed while coef_ready was low", beat, fade_step));
+    end
+    held = 1'b0;
+
+    case (link_state)
+      LINK_IDLE: begin
+        if (valid === 1'b1) begin
+          if (pending.size() == 0)
+            fail("coef_valid rose with no update requested");
+          else
+            begin_fade();
+        end
+      end
+      LINK_WAIT: begin
+        if (valid === 1'b1)
+          fail($sformatf("coef_valid rose while the fade waits for eq_block_start after step %0d", fade_step));
+        else if (strobe === 1'b1)
+          accept_strobe();
+        wait_count++;
+      end
+      default: ;
+    endcase
+
+    // A released step shows its first beat within 12 edges of the strobe
+    if (link_state == LINK_SEND && beat == 0 && fade_step > 1 && valid !== 1'b1) begin
+      release_wait++;
+      if (release_wait == 13)
+        fail($sformatf("step %0d did not begin within 12 edges of its strobe", fade_step));
+    end
+
+    if (link_state == LINK_SEND && valid === 1'b1) begin
+      if ($isunknown(data) || $isunknown(last))
+        fail($sformatf("beat %0d of step %0d holds unknown bits", beat, fade_step));
+      if (ready === 1'b1) begin
+        accept_beat(data, last);
+      end else begin
+        held         = 1'b1;
+        held_data    = data;
+        held_last    = last;
+        beat_stalled = 1'b1;
+      end
+    end
+    if (link_state == LINK_SEND && beat > 0 && ready !== 1'b1)
+      step_ready_high = 1'b0;
+  endfunction
+
+  // The beat that the equalizer expects next, as (step, beat)
+  function automatic int next_step();
+    case (link_state)
+      LINK_SEND: return fade_step;
+      LINK_WAIT: return fade_step + 1;
+      default:   return set_valid_model ? 1 : STEPS;
+    endcase
+  endfunction
+
+  function automatic int next_beat();
+    return link_state == LINK_SEND ? beat : 0;
+  endfunction
+
+  function automatic void drive_equalizer();
+    logic ready_next;
+    logic strobe_next;
+    int   delay;
+
+    case (ready_mode)
+      READY_TOGGLE:
+        ready_next = !coef_ready;
+      READY_POSITIONS:
+        ready_next = !((next_beat() % 16) == ((next_step() - 1) % 16) && !beat_stalled);
+      READY_RANDOM: begin
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+        if (stall_left > 0) begin
+          stall_left--;
+          ready_next = 1'b0;
+        end else if (lfsr[7:0] == 8'h35) begin
+          stall_left = 9 + int'(lfsr[11:8]);
+          ready_next = 1'b0;
+        end else begin
+          ready_next = lfsr[1:0] != 2'b00;
+        end
+      end
+      default:
+        ready_next = 1'b1;
+    endcase
+
+    strobe_next = 1'b0;
+    if (strobe_left > 0) begin
+      strobe_next = 1'b1;
+      strobe_left--;
+    end
+    if (strobe_request) begin
+      strobe_next    = 1'b1;
+      strobe_request = 1'b0;
+    end
+    if (link_state == LINK_SEND && strobe_beats[beat] && strobe_beat_done != beat) begin
+      strobe_next      = 1'b1;
+      strobe_beat_done = beat;
+    end
+    if (link_state == LINK_WAIT && !strobe_hold && fade_step != hold_step && !strobe_sent) begin
+      delay = strobe_delays[fade_step] > 0 ? strobe_delays[fade_step] : strobe_delay;
+      if (wait_count + 1 >= delay) begin
+        strobe_next = 1'b1;
+        strobe_sent = 1'b1;
+        strobe_left = strobe_lengths[fade_step] > 1 ? strobe_lengths[fade_step] - 1 : 0;
+      end
+    end
+
+    coef_ready     <= dsp_known ? ready_next : 1'b0;
+    eq_block_start <= dsp_known ? strobe_next : 1'b0;
+  endfunction
+
+  // Outputs are judged once rst_dsp_n has been low for 16 clk_dsp edges.
+  // After that, a beat may still transfer at the first edge of a reset, and
+  // coef_valid and coef_last must be 0 from the second.
+  always @(posedge clk_dsp) begin : link_monitor
+    logic         valid;
+    logic         ready;
+    logic         last;
+    logic         strobe;
+    logic [511:0] data;
+
+    valid  = coef_valid;
+    ready  = coef_ready;
+    last   = coef_last;
+    strobe = eq_block_start;
+    data   = coef_data;
+    dsp_cycle++;
+
+    if (rst_dsp_n !== 1'b1) begin
+      dsp_low_edges++;
+      link_abort();
+      if (dsp_low_edges >= 17)
+        dsp_known = 1'b1;
+      if (dsp_known && dsp_low_edges >= 2 && (valid !== 1'b0 || last !== 1'b0))
+        fail($sformatf("coef_valid %b coef_last %b at clk_dsp edge %0d of a reset (rst_dsp_n fell %0.3f ns before edge 1)",
+                       valid, last, dsp_low_edges, $realtime - reset_fall_time - (dsp_low_edges - 1) * dsp_period));
+    end else begin
+      dsp_low_edges = 0;
+      if (dsp_known)
+        link_check(valid, ready, last, strobe, data);
+    end
+    drive_equalizer();
+  end
+
+  // ==========================================================================
+  // AHB-Lite manager
+  // ==========================================================================
+
+  typedef struct {
+    bit          select;
+    logic [1:0]  trans;
+    bit          write;
+    logic [2:0]  size;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    int          waits;
+    bit          cancel;
+    bit          error;
+    logic [31:0] rdata;
+  } transfer_t;
+
+  transfer_t   bus [$];
+  logic [31:0] shadow [8];
+  bit          irq_enable_model;
+  bit          release_with_bus;
+  bit          ahb_known;
+  int          ahb_low_edges;
+  real         start_time;
+  longint      start_cycle;
+  int          starts_written;
+
+  function automatic bit mapped(logic [11:0] address);
+    return address[1:0] == 2'b00 && address <= ID;
+  endfunction
+
+  function automatic bit error_expected(transfer_t t);
+    return t.select && t.trans[1] && !(t.size == WORD && mapped(t.address));
+  endfunction
+
+  function automatic logic [31:0] writable(logic [11:0] address);
+    case (address)
+      CTRL:      return IRQ_ENABLE;
+      DISP_LO:   return 32'hFFFF_FFFF;
+      DISP_HI:   return 32'h0000_FFFF;
+      WIN_FLAT:  return 32'h0000_07FF;
+      WIN_TAPER: return 32'h0000_07FF;
+      default:   return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 8; i++)
+      shadow[i] = 32'h0;
+    irq_enable_model = 1'b0;
+  endfunction
+
+  function automatic void bus_push(bit select, logic [1:0] trans, bit write, logic [2:0] size,
+                                   logic [11:0] address, logic [31:0] wdata, int waits = 0, bit cancel = 0);
+    transfer_t t;
+    t.select  = select;
+    t.trans   = trans;
+    t.write   = write;
+    t.size    = size;
+    t.address = address;
+    t.wdata   = wdata;
+    t.waits   = waits;
+    t.cancel  = cancel;
+    t.error   = 1'b0;
+    t.rdata   = 32'h0;
+    bus.push_back(t);
+  endfunction
+
+  function automatic void push_write(logic [11:0] address, logic [31:0] wdata);
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, address, wdata);
+  endfunction
+
+  function automatic void push_read(logic [11:0] address);
+    bus_push(1, HTRANS_NONSEQ, 0, WORD, address, 32'h0);
+  endfunction
+
+  // Completed transfers update the register model; reads of every register
+  // but STATUS are checked against it here.
+  function automatic void complete(int index, logic ready, logic response, logic [31:0] rdata);
+    transfer_t t;
+    t = bus[index];
+    bus[index].rdata = rdata;
+    bus[index].error = response;
+    if (!t.select || !t.trans[1] || error_expected(t))
+      return;
+    if (t.write) begin
+      shadow[t.address[4:2]] = t.wdata & writable(t.address);
+      if (t.address == CTRL) begin
+        irq_enable_model = t.wdata[1];
+        if (t.wdata[0]) begin
+          start_time  = $realtime;
+          start_cycle = dsp_cycle;
+          starts_written++;
+        end
+      end
+    end else if (t.address != STATUS) begin
+      if ($isunknown(rdata))
+        fail($sformatf("read of %03h returned unknown bits %h", t.address, rdata));
+      else if (rdata !== (t.address == ID ? ID_VALUE : shadow[t.address[4:2]]))
+        fail($sformatf("read of %03h returned %s, expected %s", t.address, hex(rdata),
+                       hex(t.address == ID ? ID_VALUE : shadow[t.address[4:2]])));
+    end else if ($isunknown(rdata)) begin
+      fail($sformatf("STATUS read returned unknown bits %h", rdata));
+    end
+  endfunction
+
+  // The sequences queue transfers in bus and call run_bus, which hands them
+  // to bus_engine and waits. Keeping the engine in a process of its own
+  // keeps Verilator from copying it into every caller.
+  int bus_go;
+  int bus_finished;
+
+  task automatic run_bus();
+    bus_go++;
+    wait (bus_finished == bus_go);
+  endtask
+
+  // Runs the queued transfers, pipelined, from just after an hclk edge.
+  // Inputs change DRIVE_DELAY after the edge, because Verilator runs the
+  // assignments of an initial process as blocking ones.
+  initial begin : bus_engine
+    int   address_index;
+    int   data_index;
+    int   data_cycle;
+    bit   expect_error;
+    logic ready;
+    logic response_ready;
+    logic response;
+
+    bus_go       = 0;
+    bus_finished = 0;
+    forever begin
+      wait (bus_go != bus_finished);
+      address_index = 0;
+      data_index    = -1;
+      data_cycle    = 0;
+      while (address_index < bus.size() || data_index >= 0) begin
+        #(DRIVE_DELAY);
+        if (release_with_bus) begin
+          hresetn          = 1'b1;
+          release_with_bus = 1'b0;
+        end
+        if (address_index < bus.size()) begin
+          hsel   = bus[address_index].select;
+          htrans = bus[address_index].trans;
+          hwrite = bus[address_index].write;
+          hsize  = bus[address_index].size;
+          haddr  = bus[address_index].address;
+        end else begin
+          hsel   = 1'b0;
+          htrans = HTRANS_IDLE;
+        end
+        if (data_index >= 0) begin
+          hwdata        = bus[data_index].write ? bus[data_index].wdata : 32'h0;
+          data_to_other = !bus[data_index].select;
+          other_ready   = data_cycle >= bus[data_index].waits;
+        end else begin
+          data_to_other = 1'b0;
+          other_ready   = 1'b1;
+        end
+
+        @(posedge hclk);
+        ready          = hready;
+        response_ready = hreadyout;
+        response       = hresp;
+
+        if (data_index >= 0 && bus[data_index].select) begin
+          expect_error = error_expected(bus[data_index]);
+          if (!expect_error && (response_ready !== 1'b1 || response !== 1'b0))
+            fail($sformatf("%s of %03h: expected a zero-wait OKAY, got hreadyout %b hresp %b in cycle %0d",
+                           bus[data_index].write ? "write" : "read", bus[data_index].address,
+                           response_ready, response, data_cycle + 1));
+          if (expect_error && data_cycle == 0 && (response_ready !== 1'b0 || response !== 1'b1))
+            fail($sformatf("%s of %03h size %0d: expected the first ERROR cycle, got hreadyout %b hresp %b",
+                           bus[data_index].write ? "write" : "read", bus[data_index].address,
+                           bus[data_index].size, response_ready, response));
+          if (expect_error && data_cycle == 1 && (response_ready !== 1'b1 || response !== 1'b1))
+            fail($sformatf("%s of %03h size %0d: expected the second ERROR cycle, got hreadyout %b hresp %b",
+                           bus[data_index].write ? "write" : "read", bus[data_index].address,
+                           bus[data_index].size, response_ready, response));
+          if (data_cycle >= 4) begin
+            fail($sformatf("transfer to %03h never completed", bus[data_index].address));
+            ready = 1'b1;
+          end
+        end else if (ahb_known && (response_ready !== 1'b1 || response !== 1'b0)) begin
+          fail($sformatf("hreadyout %b hresp %b with no transfer to the block in its data phase",
+                         response_ready, response));
+        end
+
+        if (data_index >= 0) begin
+          data_cycle++;
+          if (ready === 1'b1) begin
+            complete(data_index, response_ready, response, hrdata);
+            data_index = -1;
+          end else if (response === 1'b1 && address_index < bus.size() && bus[address_index].cancel) begin
+            bus[address_index].trans = HTRANS_IDLE;
+          end
+        end
+        if (ready === 1'b1 && address_index < bus.size()) begin
+          data_index = address_index;
+          data_cycle = 0;
+          address_index++;
+        end
+      end
+      #(DRIVE_DELAY);
+      hsel          = 1'b0;
+      htrans        = HTRANS_IDLE;
+      data_to_other = 1'b0;
+      other_ready   = 1'b1;
+      bus_finished  = bus_go;
+    end
+  end
+
+  task automatic write_reg(logic [11:0] address, logic [31:0] value);
+    bus.delete();
+    push_write(address, value);
+    run_bus();
+    if (bus[0].error)
+      fail($sformatf("write of %s to %03h got ERROR", hex(value), address));
+  endtask
+
+  task automatic read_reg(logic [11:0] address, output logic [31:0] value);
+    bus.delete();
+    push_read(address);
+    run_bus();
+    value = bus[0].rdata;
+    if (bus[0].error)
+      fail($sformatf("read of %03h got ERROR", address));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    read_reg(STATUS, value);
+  endtask
+
+  // STATUS polls run in a process of their own, for the same reason as the bus
+  logic [31:0] poll_mask;
+  logic [31:0] poll_value;
+  logic [31:0] poll_seen;
+  int          poll_reads;
+  int          poll_gap;
+  string       poll_what;
+  int          poll_go;
+  int          poll_finished;
+
+  // Polls STATUS until (STATUS & mask) = (value & mask), with gap hclk cycles between reads
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, int reads, int gap, string what);
+    poll_mask  = mask;
+    poll_value = value;
+    poll_reads = reads;
+    poll_gap   = gap;
+    poll_what  = what;
+    poll_go++;
+    wait (poll_finished == poll_go);
+  endtask
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    wait_status(mask, value, 1, 0, what);
+  endtask
+
+  initial begin : status_poller
+    bit matched;
+
+    poll_go       = 0;
+    poll_finished = 0;
+    forever begin
+      wait (poll_go != poll_finished);
+      matched = 1'b0;
+      for (int n = 0; n < poll_reads && !matched; n++) begin
+        if (n > 0)
+          repeat (poll_gap) @(posedge hclk);
+        read_status(poll_seen);
+        matched = (poll_seen & poll_mask) === (poll_value & poll_mask);
+      end
+      if (!matched)
+        fail($sformatf("%s: STATUS is %s, expected %s under mask %s", poll_what, hex(poll_seen),
+                       hex(poll_value & poll_mask), hex(poll_mask)));
+      poll_finished = poll_go;
+    end
+  end
+
+  task automatic clear_flags(logic [31:0] mask);
+    write_reg(STATUS, mask);
+  endtask
+
+  task automatic settle_dsp_reset(string what);
+    wait_status(DSP_RESET, 32'h0, 40, 0, {what, ": DSP_RESET never cleared"});
+  endtask
+
+  task automatic check_irq(logic expected, string what);
+    repeat (2) @(posedge hclk);
+    if (irq !== expected)
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+  endtask
+
+  // ==========================================================================
+  // Clocks, resets and waits
+  // ==========================================================================
+
+  task automatic hclk_cycles(int count);
+    repeat (count) @(posedge hclk);
+  endtask
+
+  task automatic dsp_cycles(int count);
+    repeat (count) @(posedge clk_dsp);
+    @(posedge hclk);
+  endtask
+
+  task automatic wait_dsp_cycle(longint cycle);
+    while (dsp_cycle < cycle)
+      @(posedge clk_dsp);
+  endtask
+
+  // rst_dsp_n never changes within 20 ps of a rising clk_dsp edge. A change
+  // in the same time step as the edge is a zero-delay race, whose order the
+  // simulators settle differently.
+  localparam int DSP_PHASE_PS = 300;
+  longint dsp_period_ps;
+
+  task automatic clear_of_dsp_edge();
+    real    now;
+    longint now_ps;
+    longint phase_ps;
+    now      = $realtime;
+    now_ps   = longint'(now * 1000.0);
+    phase_ps = (now_ps - DSP_PHASE_PS) % dsp_period_ps;
+    if (phase_ps < 20 || phase_ps > dsp_period_ps - 20)
+      #(0.04);
+  endtask
+
+  task automatic set_dsp_reset(logic level);
+    clear_of_dsp_edge();
+    rst_dsp_n = level;
+  endtask
+
+  task automatic pulse_dsp_reset(real length);
+    set_dsp_reset(1'b0);
+    #(length);
+    set_dsp_reset(1'b1);
+  endtask
+
+  task automatic delayed_dsp_reset(real delay, real length);
+    #(delay);
+    pulse_dsp_reset(length);
+  endtask
+
+  // Holds hresetn low for cycles hclk edges and releases it together with
+  // the address phase of a write and a read-back of DISP_LO (or with the
+  // transfers already queued, when queued is set).
+  int access_pattern;
+
+  task automatic bus_reset(int cycles, bit queued = 0);
+    #(DRIVE_DELAY);
+    hresetn = 1'b0;
+    hsel    = 1'b0;
+    htrans  = HTRANS_IDLE;
+    repeat (cycles) @(posedge hclk);
+    shadow_reset();
+    if (!queued) begin
+      access_pattern = access_pattern * 1103515245 + 12345;
+      bus.delete();
+      push_write(DISP_LO, access_pattern);
+      push_read(DISP_LO);
+    end
+    release_with_bus = 1'b1;
+    run_bus();
+    for (int i = 0; i < bus.size(); i++)
+      if (bus[i].error)
+        fail($sformatf("transfer %0d after hresetn got ERROR", i));
+  endtask
+
+  task automatic wait_fades_started(int count, int limit, string what);
+    for (int n = 0; fades_started < count; n++) begin
+      if (n >= limit) begin
+        fail($sformatf("%s: no fade began within %0d clk_dsp cycles", what, limit));
+        break;
+      end
+      @(posedge clk_dsp);
+    end
+    @(posedge hclk);
+  endtask
+
+  task automatic wait_fades_done(int count, int limit, string what);
+    for (int n = 0; fades_done < count; n++) begin
+      if (n >= limit) begin
+        fail($sformatf("%s: the fade did not end within %0d clk_dsp cycles", what, limit));
+        break;
+      end
+      @(posedge clk_dsp);
+    end
+    @(posedge hclk);
+  endtask
+
+  task automatic wait_steps(int count, int limit, string what);
+    for (int n = 0; steps_done < count; n++) begin
+      if (n >= limit) begin
+        fail($sformatf("%s: step %0d did not end within %0d clk_dsp cycles", what, count, limit));
+        break;
+      end
+      @(posedge clk_dsp);
+    end
+  endtask
+
+  // Returns at beat beat_index of the step that follows step_count finished steps
+  task automatic wait_beat(int step_count, int beat_index, int limit, string what);
+    for (int n = 0; steps_done < step_count || (steps_done == step_count && !(link_state == LINK_SEND && beat >= beat_index)); n++) begin
+      if (n >= limit) begin
+        fail($sformatf("%s: beat %0d never came", what, beat_index));
+        break;
+      end
+      @(posedge clk_dsp);
+    end
+  endtask
+
+  // ==========================================================================
+  // Update requests
+  // ==========================================================================
+
+  task automatic push_case(int index);
+    push_write(DISP_LO,   case_disp[index][31:0]);
+    push_write(DISP_HI,   {16'h0, case_disp[index][47:32]});
+    push_write(WIN_FLAT,  {21'h0, case_flat[index]});
+    push_write(WIN_TAPER, {21'h0, case_taper[index]});
+  endtask
+
+  task automatic write_start();
+    write_reg(CTRL, START | (irq_enable_model ? IRQ_ENABLE : 32'h0));
+  endtask
+
+  // Writes a case and START back to back, and expects it to be accepted
+  task automatic request_update(int index, bit measure = 0);
+    request_t request;
+    int       written;
+    written = starts_written;
+    bus.delete();
+    push_case(index);
+    push_write(CTRL, START | (irq_enable_model ? IRQ_ENABLE : 32'h0));
+    push_case((index + 3) % CASES);
+    run_bus();
+    if (starts_written != written + 1)
+      fail("the START write did not complete");
+    request.index       = index;
+    request.start_cycle = int'(start_cycle);
+    request.measure     = measure;
+    pending.push_back(request);
+    expect_status(BUSY, BUSY, {"START of ", case_name[index]});
+  endtask
+
+  // Writes a case and START, and expects the START to be refused
+  task automatic refused_update(int index, logic [31:0] flag);
+    bus.delete();
+    push_case(index);
+    push_write(CTRL, START | (irq_enable_model ? IRQ_ENABLE : 32'h0));
+    run_bus();
+    expect_status(flag, flag, {"refused START of ", case_name[index]});
+  endtask
+
+  // The rest of an update whose START was accepted with no fade in progress
+  task automatic finish_update(int index, int started, int finished);
+    wait_fades_started(started + 1, UPDATE_LIMIT, {"update to ", case_name[index]});
+    wait_status(DONE, DONE, 20, 0, {"DONE after the update to ", case_name[index]});
+    hclk_cycles(2);
+    expect_status(BUSY | SYNTH | COMMIT_WAIT, 32'h0, {"four cycles after DONE of ", case_name[index]});
+    clear_flags(DONE);
+    wait_fades_done(finished + 1, FADE_LIMIT, {"fade to ", case_name[index]});
+    wait_status(BUSY | FADING | SET_VALID, SET_VALID, 10, 0, {"after the fade to ", case_name[index]});
+  endtask
+
+  // A whole update with its fade, from a START with no fade in progress
+  task automatic full_update(int index, bit measure = 0);
+    int started;
+    int finished;
+    started  = fades_started;
+    finished = fades_done;
+    request_update(index, measure);
+    finish_update(index, started, finished);
+  endtask
+
+  // Neither a synthesis nor a fade may start without a START
+  task automatic expect_quiet(int reads, string what);
+    for (int n = 0; n < reads; n++) begin
+      expect_status(BUSY | SYNTH | COMMIT_WAIT | FADING, 32'h0, what);
+      hclk_cycles(20);
+    end
+  endtask
+
+  task automatic power_on();
+    hresetn    = 1'b0;
+    hsel       = 1'b0;
+    htrans     = HTRANS_IDLE;
+    hwrite     = 1'b0;
+    hsize      = WORD;
+    haddr      = 12'h0;
+    hwdata     = 32'h0;
+    scan_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = 16'h0;
+    clk_scan   = 1'b0;
+
+    // Both resets at their minimum lengths, from whatever state the design starts in
+    rst_dsp_n = 1'b1;
+    #(0.1);
+    fork
+      pulse_dsp_reset(dsp_reset_length);
+    join_none
+    @(posedge hclk);
+    bus_reset(AHB_RESET_CYCLES);
+    wait (rst_dsp_n === 1'b1);
+    @(posedge hclk);
+    settle_dsp_reset("power-on");
+    expect_status(ALL, 32'h0, "after power-on");
+    bus.delete();
+    for (logic [11:0] address = CTRL; address <= ID; address += 4)
+      push_read(address);
+    run_bus();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int order [4];
+    order = '{TYPICAL, LARGEST, MOST_NEGATIVE, SMALL_NEGATIVE};
+    measure_steps = 1'b1;
+    foreach (order[i])
+      full_update(order[i], 1);
+    if (fades_done != 4 || steps_done != 1 + 3 * STEPS)
+      fail($sformatf("the workload made %0d fades and %0d steps, expected 4 and %0d", fades_done, steps_done, 1 + 3 * STEPS));
+    $display("FIGURE update_cycles %0d", update_cycles_max);
+    $display("FIGURE fade_step_cycles %0d", step_cycles_max);
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic run_registers();
+    logic [31:0] patterns [6];
+    logic [31:0] status;
+    logic [11:0] unmapped [12];
+    logic [2:0]  sizes [6];
+    int          updates;
+
+    // Read-write bits, read-only bits and ID
+    patterns = '{32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000, 32'h1234_5678, 32'hFEDC_BA98};
+    foreach (patterns[p]) begin
+      bus.delete();
+      push_write(CTRL, patterns[p] & ~START);
+      push_write(DISP_LO, patterns[p]);
+      push_write(DISP_HI, ~patterns[p]);
+      push_write(WIN_FLAT, patterns[p]);
+      push_write(WIN_TAPER, ~patterns[p]);
+      push_write(ID, patterns[p]);
+      push_write(STATUS, patterns[p] & ~FLAGS);
+      for (logic [11:0] address = CTRL; address <= ID; address += 4)
+        push_read(address);
+      run_bus();
+      if (bus[8].rdata !== 32'h0)
+        fail($sformatf("STATUS reads %s after writes to its read-only bits", hex(bus[8].rdata)));
+    end
+    for (int b = 0; b < 32; b++) begin
+      bus.delete();
+      push_write(DISP_LO, 32'h1 << b);
+      push_write(DISP_HI, 32'h1 << b);
+      push_write(WIN_FLAT, 32'h1 << b);
+      push_write(WIN_TAPER, 32'h1 << b);
+      push_write(CTRL, (32'h1 << b) & ~START);
+      push_read(DISP_LO);
+      push_read(DISP_HI);
+      push_read(WIN_FLAT);
+      push_read(WIN_TAPER);
+      push_read(CTRL);
+      run_bus();
+    end
+
+    // Sizes other than a word, misaligned and unmapped addresses: ERROR, no effect
+    bus.delete();
+    push_write(DISP_LO, 32'h600D_F00D);
+    push_write(DISP_HI, 32'h0000_BEEF);
+    push_write(WIN_FLAT, 32'h0000_0123);
+    push_write(WIN_TAPER, 32'h0000_0456);
+    run_bus();
+    sizes = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd7};
+    for (logic [11:0] address = CTRL; address <= ID; address += 4) begin
+      bus.delete();
+      foreach (sizes[s]) begin
+        bus_push(1, HTRANS_NONSEQ, 1, sizes[s], address, 32'hFFFF_FFFF);
+        bus_push(1, HTRANS_NONSEQ, 0, sizes[s], address, 32'h0);
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        bus_push(1, HTRANS_NONSEQ, 1, WORD, address + 12'(offset), 32'hFFFF_FFFF);
+        bus_push(1, HTRANS_NONSEQ, 0, WORD, address + 12'(offset), 32'h0);
+      end
+      bus_push(1, HTRANS_NONSEQ, 1, 3'd1, address + 12'd2, 32'hFFFF_FFFF);
+      push_read(address);
+      run_bus();
+    end
+    unmapped = '{12'h01C, 12'h020, 12'h024, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h800, 12'hFFC, 12'h804};
+    bus.delete();
+    foreach (unmapped[u]) begin
+      bus_push(1, HTRANS_NONSEQ, 1, WORD, unmapped[u], 32'hFFFF_FFFF);
+      bus_push(1, HTRANS_NONSEQ, 0, WORD, unmapped[u], 32'h0);
+    end
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, 12'h808, 32'hFFFF_FFFF);
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, 12'h100 | CTRL, START);
+    bus_push(1, HTRANS_NONSEQ, 1, 3'd0, CTRL, START);
+    for (logic [11:0] address = CTRL; address <= ID; address += 4)
+      push_read(address);
+    run_bus();
+    foreach (bus[i])
+      if (bus[i].error !== error_expected(bus[i]))
+        fail($sformatf("transfer %0d to %03h: hresp %b", i, bus[i].address, bus[i].error));
+    expect_status(ALL, 32'h0, "after ERROR responses");
+
+    // A transfer queued behind an ERROR goes ahead, or is cancelled to IDLE
+    bus.delete();
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, 12'h020, 32'h0);
+    push_write(DISP_LO, 32'h0BAD_CAFE);
+    bus_push(1, HTRANS_NONSEQ, 0, 3'd0, DISP_LO, 32'h0);
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, DISP_LO, 32'h1111_1111, 0, 1);
+    push_read(DISP_LO);
+    run_bus();
+
+    // IDLE and BUSY transfers: OKAY, no effect
+    bus.delete();
+    bus_push(1, HTRANS_IDLE, 1, WORD, DISP_LO, 32'hDEAD_0001);
+    bus_push(1, HTRANS_IDLE, 1, WORD, 12'h020, 32'hDEAD_0002);
+    bus_push(1, HTRANS_BUSY, 1, WORD, DISP_HI, 32'hDEAD_0003);
+    bus_push(1, HTRANS_IDLE, 1, WORD, CTRL, START);
+    bus_push(1, HTRANS_BUSY, 1, 3'd0, CTRL, START);
+    push_read(DISP_LO);
+    push_read(DISP_HI);
+    run_bus();
+
+    // Bursts with BUSY cycles, and reads straight after writes
+    bus.delete();
+    bus_push(1, HTRANS_NONSEQ, 1, WORD, DISP_LO, 32'h0102_0304);
+    bus_push(1, HTRANS_SEQ, 1, WORD, DISP_HI, 32'h0506_0708);
+    bus_push(1, HTRANS_BUSY, 1, WORD, WIN_FLAT, 32'hDEAD_0004);
+    bus_push(1, HTRANS_SEQ, 1, WORD, WIN_FLAT, 32'h0000_0321);
+    bus_push(1, HTRANS_SEQ, 1, WORD, WIN_TAPER, 32'h0000_0654);
+    push_read(WIN_TAPER);
+    push_write(WIN_TAPER, 32'h0000_0001);
+    push_read(WIN_TAPER);
+    bus_push(1, HTRANS_NONSEQ, 0, WORD, DISP_LO, 32'h0);
+    bus_push(1, HTRANS_SEQ, 0, WORD, DISP_HI, 32'h0);
+    bus_push(1, HTRANS_BUSY, 0, WORD, WIN_FLAT, 32'h0);
+    bus_push(1, HTRANS_SEQ, 0, WORD, WIN_FLAT, 32'h0);
+    bus_push(1, HTRANS_SEQ, 0, WORD, WIN_TAPER, 32'h0);
+    push_read(ID);
+    run_bus();
+
+    // Other subordinates: unselected transfers and wait states on hready
+    bus.delete();
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, DISP_LO, 32'hFFFF_FFFF, 3);
+    push_write(DISP_LO, 32'h2222_2222);
+    bus_push(0, HTRANS_NONSEQ, 0, WORD, DISP_LO, 32'h0, 2);
+    push_read(DISP_LO);
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, WIN_FLAT, 32'hFFFF_FFFF, 4);
+    push_read(DISP_LO);
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, CTRL, START, 1);
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, DISP_HI, 32'hFFFF_FFFF, 0);
+    push_read(DISP_HI);
+    run_bus();
+    expect_status(ALL, 32'h0, "after transfers to other subordinates");
+
+    // An update with irq; its START waits in the address phase behind wait states
+    write_reg(CTRL, IRQ_ENABLE);
+    check_irq(1'b0, "IRQ_ENABLE with DONE clear");
+    updates = starts_written;
+    bus.delete();
+    push_case(ZERO);
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, STATUS, 32'hFFFF_FFFF, 3);
+    push_write(CTRL, IRQ_ENABLE | START);
+    bus_push(0, HTRANS_NONSEQ, 1, WORD, CTRL, 32'hFFFF_FFFF, 2);
+    push_read(STATUS);
+    run_bus();
+    if (starts_written != updates + 1)
+      fail("the START behind wait states did not complete");
+    if ((bus[7].rdata & (BUSY | FLAGS)) !== BUSY)
+      fail($sformatf("STATUS is %s after one START behind wait states", hex(bus[7].rdata)));
+    begin
+      request_t request;
+      request.index       = ZERO;
+      request.start_cycle = int'(start_cycle);
+      request.measure     = 1'b0;
+      pending.push_back(request);
+    end
+    dsp_cycles(800);
+    expect_status(ALL, BUSY | SYNTH, "in mid-update");
+    read_reg(CTRL, status);
+
+    // START during the synthesis is refused, and does not raise irq
+    write_start();
+    expect_status(ALL, BUSY | SYNTH | REFUSED_BUSY, "START during a synthesis");
+    check_irq(1'b0, "REFUSED_BUSY with IRQ_ENABLE");
+    write_reg(CTRL, START);
+    read_reg(CTRL, status);
+    write_reg(CTRL, IRQ_ENABLE);
+    read_reg(CTRL, status);
+
+    // DONE raises irq
+    wait_fades_started(1, UPDATE_LIMIT, "update with irq");
+    wait_status(DONE, DONE, 20, 0, "DONE");
+    check_irq(1'b1, "DONE with IRQ_ENABLE");
+    write_reg(CTRL, 32'h0);
+    check_irq(1'b0, "IRQ_ENABLE cleared");
+    write_reg(CTRL, IRQ_ENABLE);
+    check_irq(1'b1, "IRQ_ENABLE set again");
+    wait_fades_done(1, FADE_LIMIT, "fade with irq");
+    expect_status(ALL, SET_VALID | DONE | REFUSED_BUSY, "after the fade");
+
+    // START while clk_dsp is in reset
+    set_dsp_reset(1'b0);
+    hclk_cycles(4);
+    expect_status(DSP_RESET | SET_VALID, DSP_RESET, "four hclk cycles into a clk_dsp reset");
+    write_start();
+    expect_status(ALL, DONE | REFUSED_BUSY | REFUSED_RESET | DSP_RESET, "START during a clk_dsp reset");
+    hclk_cycles(4);
+    set_dsp_reset(1'b1);
+    hclk_cycles(4);
+    expect_status(DSP_RESET, 32'h0, "four hclk cycles after a clk_dsp reset");
+    expect_quiet(4, "after a START refused in reset");
+
+    // clk_dsp reset during an update
+    request_update(ZERO);
+    dsp_cycles(300);
+    pulse_dsp_reset(dsp_reset_length);
+    settle_dsp_reset("after a clk_dsp reset in mid-update");
+    expect_status(ALL, DONE | REFUSED_BUSY | REFUSED_RESET | ABORTED, "all four flags");
+    check_irq(1'b1, "DONE still set");
+
+    // Sticky flags: writing 0 keeps them, writing 1 clears only that flag
+    write_reg(STATUS, 32'h0000_00FF);
+    write_reg(STATUS, 32'hFFFF_F0FF);
+    expect_status(ALL, FLAGS, "after writes of 0 to the flags");
+    clear_flags(REFUSED_BUSY);
+    expect_status(ALL, DONE | REFUSED_RESET | ABORTED, "REFUSED_BUSY cleared");
+    check_irq(1'b1, "REFUSED_BUSY cleared");
+    clear_flags(DONE);
+    expect_status(ALL, REFUSED_RESET | ABORTED, "DONE cleared");
+    check_irq(1'b0, "DONE cleared");
+    clear_flags(ABORTED);
+    expect_status(ALL, REFUSED_RESET, "ABORTED cleared");
+    clear_flags(REFUSED_RESET);
+    expect_status(ALL, 32'h0, "all flags cleared");
+    check_irq(1'b0, "all flags cleared");
+    read_reg(CTRL, status);
+    expect_quiet(3, "after the aborted update");
+  endtask
+
+  // ==========================================================================
+  // Run: stalls
+  // ==========================================================================
+
+  task automatic run_stalls();
+    // Random stalls, some longer than the read pipeline
+    ready_mode = READY_RANDOM;
+    full_update(TYPICAL);
+
+    // One stalled cycle at every beat position: beat w of step s when w mod 16 = s - 1
+    ready_mode = READY_POSITIONS;
+    stalled_positions = '0;
+    full_update(LARGEST);
+    if (stalled_positions != '1)
+      fail($sformatf("the stall pattern missed beat positions: %h", ~stalled_positions));
+
+    // coef_ready toggling every cycle
+    ready_mode = READY_TOGGLE;
+    full_update(MOST_NEGATIVE);
+    ready_mode = READY_HIGH;
+  endtask
+
+  // ==========================================================================
+  // Run: clk_dsp reset alone
+  // ==========================================================================
+
+  int reference_cycles;
+
+  // rst_dsp_n falls offset ns after the edge that completes the START write
+  task automatic reset_across_start(real offset);
+    logic [31:0] status;
+    real         done_at;
+
+    @(posedge hclk);
+    done_at = $realtime + 8 * HCLK_PERIOD;
+    fork
+      delayed_dsp_reset(done_at + offset - $realtime, dsp_reset_length);
+    join_none
+    hclk_cycles(6);
+    write_start();
+    if (start_time - done_at > 0.001 || done_at - start_time > 0.001)
+      fail("the START write did not complete on the planned edge");
+    wait (rst_dsp_n === 1'b0);
+    wait (rst_dsp_n === 1'b1);
+    @(posedge hclk);
+    settle_dsp_reset($sformatf("reset %0.2f ns after START", offset));
+    read_status(status);
+    if ((status & ~(ABORTED | REFUSED_RESET)) !== 32'h0)
+      fail($sformatf("reset %0.2f ns after START: STATUS is %s", offset, hex(status)));
+    else if ((status & (ABORTED | REFUSED_RESET)) != ABORTED && (status & (ABORTED | REFUSED_RESET)) != REFUSED_RESET)
+      fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected ABORTED or REFUSED_RESET", offset, hex(status)));
+    else if (offset > 0.0 && status != ABORTED)
+      fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected ABORTED", offset, hex(status)));
+    else if (offset < -10.0 && status != REFUSED_RESET)
+      fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected REFUSED_RESET", offset, hex(status)));
+    clear_flags(ABORTED | REFUSED_RESET);
+  endtask
+
+  task automatic run_reset_dsp();
+    int          end_offsets [8];
+    logic [31:0] status;
+
+    // First update after power-on, also the timing reference
+    full_update(TYPICAL, 1);
+    reference_cycles = update_cycles_last;
+
+    // Reset over the start of the handshake, in quarter nanoseconds
+    for (int quarter = -44; quarter <= 48; quarter++)
+      reset_across_start(0.25 * quarter);
+    expect_quiet(2, "after the resets over START");
+
+    // Reset in mid-update, then an access in the first cycle after it
+    request_update(LARGEST);
+    dsp_cycles(5000);
+    expect_status(ALL, BUSY | SYNTH, "in mid-update");
+    pulse_dsp_reset(dsp_reset_length);
+    @(posedge hclk);
+    bus.delete();
+    push_write(WIN_FLAT, 32'h0000_0555);
+    push_read(WIN_FLAT);
+    run_bus();
+    hclk_cycles(1);
+    expect_status(DSP_RESET, 32'h0, "four hclk cycles after a reset in mid-update");
+    expect_status(ALL, ABORTED, "after a reset in mid-update");
+    clear_flags(ABORTED);
+    expect_quiet(4, "after a reset in mid-update");
+
+    // Reset around the end of the handshake, in clk_dsp cycles from the first beat
+    end_offsets = '{-20, -16, -12, -8, -4, 0, 4, 8};
+    foreach (end_offsets[i]) begin
+      request_update(MOST_NEGATIVE);
+      wait_dsp_cycle(start_cycle + reference_cycles + end_offsets[i]);
+      pulse_dsp_reset(dsp_reset_length);
+      @(posedge hclk);
+      settle_dsp_reset("after a reset at the end of an update");
+      read_status(status);
+      if (status !== DONE && status !== ABORTED)
+        fail($sformatf("reset %0d cycles from the first beat: STATUS is %s, expected DONE or ABORTED alone",
+                       end_offsets[i], hex(status)));
+      clear_flags(DONE | ABORTED);
+      expect_quiet(2, "after a reset at the end of an update");
+    end
+
+    // Reset in mid-fade: coef_valid falls, and the next update sends step 16 alone
+    full_update(SMALL_NEGATIVE);
+    request_update(LARGEST);
+    wait_beat(steps_done + 4, 60, UPDATE_LIMIT + 4000, "mid-fade");
+    pulse_dsp_reset(dsp_reset_length);
+    @(posedge hclk);
+    settle_dsp_reset("after a reset in mid-fade");
+    expect_status(ALL & ~DONE, 32'h0, "after a reset in mid-fade");
+    clear_flags(DONE);
+    full_update(ZERO);
+
+    // START while clk_dsp is in reset is refused
+    set_dsp_reset(1'b0);
+    hclk_cycles(4);
+    expect_status(DSP_RESET, DSP_RESET, "four hclk cycles into a reset");
+    refused_update(TYPICAL, REFUSED_RESET);
+    expect_status(ALL, REFUSED_RESET | DSP_RESET, "START during a clk_dsp reset");
+    hclk_cycles(6);
+    set_dsp_reset(1'b1);
+    settle_dsp_reset("after a long reset");
+    clear_flags(REFUSED_RESET);
+    expect_quiet(6, "after a START refused in reset");
+
+    // Reset during a commit wait
+    full_update(TYPICAL);
+    hold_step = 3;
+    request_update(LARGEST);
+    wait_fades_started(fades_started + 1, UPDATE_LIMIT, "update to largest");
+    wait_status(DONE, DONE, 20, 0, "DONE of the update to largest");
+    clear_flags(DONE);
+    request_update(MOST_NEGATIVE);
+    wait_status(COMMIT_WAIT, COMMIT_WAIT, 400, 16, "COMMIT_WAIT");
+    pulse_dsp_reset(dsp_reset_length);
+    @(posedge hclk);
+    settle_dsp_reset("after a reset in a commit wait");
+    expect_status(ALL, ABORTED, "after a reset in a commit wait");
+    clear_flags(ABORTED);
+    hold_step = 0;
+    expect_quiet(3, "after a reset in a commit wait");
+
+    full_update(MID_NEGATIVE);
+  endtask
+
+  // ==========================================================================
+  // Run: hresetn alone
+  // ==========================================================================
+
+  task automatic run_reset_bus();
+    int          gaps [3];
+    int          started;
+    int          finished;
+    logic [31:0] status;
+
+    full_update(TYPICAL, 1);
+    reference_cycles = update_cycles_last;
+
+    // hresetn 0, 1 and 3 cycles after the START write. The clk_dsp side may
+    // miss a request that lasted one cycle, but any update it starts must
+    // run to its end with the requested case and raise no DONE.
+    gaps = '{0, 1, 3};
+    foreach (gaps[i]) begin
+      bus.delete();
+      push_case(MID_POSITIVE + i % 2);
+      push_write(CTRL, START);
+      run_bus();
+      hclk_cycles(gaps[i]);
+      bus_reset(AHB_RESET_CYCLES);
+      read_status(status);
+      if ((status & ~(SYNTH | SET_VALID)) !== 32'h0)
+        fail($sformatf("hresetn %0d cycles after START: STATUS is %s", gaps[i], hex(status)));
+      started = (status & SYNTH) != 0;
+      for (int n = 0; n < 8 && !started; n++) begin
+        read_status(status);
+        started = (status & SYNTH) != 0;
+      end
+      if (gaps[i] > 0 && !started)
+        fail($sformatf("hresetn %0d cycles after START: the update did not run", gaps[i]));
+      if (started) begin
+        request_t request;
+        request.index       = MID_POSITIVE + i % 2;
+        request.start_cycle = 0;
+        request.measure     = 1'b0;
+        pending.push_back(request);
+        wait_fades_started(fades_started + 1, UPDATE_LIMIT, "update after hresetn");
+        expect_status(BUSY | DONE | FLAGS, 32'h0, "update after hresetn");
+        wait_fades_done(fades_done + 1, FADE_LIMIT, "fade after hresetn");
+      end
+      expect_quiet(3, "after hresetn in the handshake");
+      expect_status(ALL, SET_VALID, "after hresetn in the handshake");
+    end
+
+    // hresetn in mid-update: the update carries on
+    request_update(LARGEST);
+    dsp_cycles(5000);
+    bus_reset(AHB_RESET_CYCLES);
+    expect_status(ALL, SYNTH | SET_VALID, "after hresetn in mid-update");
+    bus.delete();
+    for (logic [11:0] address = CTRL; address <= ID; address += 4)
+      push_read(address);
+    run_bus();
+    // A START now is accepted and held until that update has committed
+    started  = fades_started;
+    finished = fades_done;
+    request_update(TYPICAL);
+    expect_status(ALL, BUSY | SYNTH | SET_VALID, "START while the update that hresetn met runs");
+    wait_fades_started(started + 1, UPDATE_LIMIT, "update after hresetn");
+    expect_status(DONE, 32'h0, "fade after hresetn in mid-update");
+    wait_fades_done(finished + 1, FADE_LIMIT, "fade after hresetn in mid-update");
+    finish_update(TYPICAL, started + 1, finished + 1);
+    expect_quiet(3, "after the update that hresetn met");
+
+    // hresetn around the end of the handshake
+    for (int offset = -12; offset <= 8; offset += 5) begin
+      request_update(MOST_NEGATIVE);
+      wait_dsp_cycle(start_cycle + reference_cycles + offset);
+      @(posedge hclk);
+      bus_reset(AHB_RESET_CYCLES);
+      wait_status(BUSY, 32'h0, 10, 0, "BUSY after hresetn at the end of an update");
+      expect_status(FLAGS & ~DONE, 32'h0, "after hresetn at the end of an update");
+      wait_fades_done(fades_done + 1, UPDATE_LIMIT, "fade after hresetn at the end of an update");
+      clear_flags(DONE);
+      expect_quiet(3, "after hresetn at the end of an update");
+    end
+
+    // hresetn in mid-fade: the fade carries on
+    request_update(SMALL_NEGATIVE);
+    wait_beat(steps_done + 3, 50, UPDATE_LIMIT + 4000, "mid-fade");
+    @(posedge hclk);
+    bus_reset(AHB_RESET_CYCLES);
+    expect_status(ALL & ~SYNTH, FADING | SET_VALID, "after hresetn in mid-fade");
+    wait_fades_done(fades_done + 1, FADE_LIMIT, "fade after hresetn");
+    expect_quiet(3, "after hresetn in mid-fade");
+
+    // hresetn while idle, then an update requested in the first cycle after it
+    bus.delete();
+    push_case(ZERO);
+    push_write(CTRL, START);
+    push_read(DISP_LO);
+    @(posedge hclk);
+    bus_reset(AHB_RESET_CYCLES, 1);
+    begin
+      request_t request;
+      request.index       = ZERO;
+      request.start_cycle = 0;
+      request.measure     = 1'b0;
+      pending.push_back(request);
+    end
+    expect_status(BUSY, BUSY, "START in the first cycle after hresetn");
+    wait_fades_started(fades_started + 1, UPDATE_LIMIT, "update requested after hresetn");
+    wait_status(DONE, DONE, 20, 0, "DONE of the update requested after hresetn");
+    clear_flags(DONE);
+    wait_fades_done(fades_done + 1, FADE_LIMIT, "fade requested after hresetn");
+    expect_quiet(3, "at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: both resets together
+  // ==========================================================================
+
+  // hresetn falls at the next hclk edge, and rst_dsp_n offset ns later;
+  // both stay low for their minimum lengths.
+  task automatic reset_both(real offset);
+    @(posedge hclk);
+    if (offset < 0.0) begin
+      #(HCLK_PERIOD + offset);
+      fork
+        pulse_dsp_reset(dsp_reset_length);
+      join_none
+      @(posedge hclk);
+    end else begin
+      fork
+        delayed_dsp_reset(offset, dsp_reset_length);
+      join_none
+    end
+    bus_reset(AHB_RESET_CYCLES);
+    wait (rst_dsp_n === 1'b1);
+    @(posedge hclk);
+    settle_dsp_reset($sformatf("both resets, offset %0.2f ns", offset));
+    expect_status(ALL, 32'h0, $sformatf("both resets, offset %0.2f ns", offset));
+  endtask
+
+  task automatic run_reset_both();
+    real offsets [8];
+    offsets = '{-2.1, -0.4, 0.3, 0.9, 2.6, 4.4, 6.3, 9.7};
+
+    full_update(TYPICAL, 1);
+    reference_cycles = update_cycles_last;
+
+    // Idle
+    reset_both(offsets[0]);
+    expect_quiet(3, "after both resets while idle");
+
+    // Across the START handshake and in mid-update
+    for (int gap = 0; gap < 4; gap++) begin
+      bus.delete();
+      push_case(TYPICAL);
+      push_write(CTRL, START);
+      run_bus();
+      hclk_cycles(gap);
+      reset_both(offsets[1 + gap]);
+      expect_quiet(3, "after both resets across START");
+    end
+    request_update(LARGEST);
+    dsp_cycles(3000);
+    reset_both(offsets[5]);
+    expect_quiet(3, "after both resets in mid-update");
+
+    // Mid-fade, then the first update after them sends step 16 alone
+    full_update(TYPICAL);
+    request_update(MOST_NEGATIVE);
+    wait_beat(steps_done + 2, 40, UPDATE_LIMIT + 4000, "mid-fade");
+    @(posedge hclk);
+    reset_both(offsets[6]);
+    expect_quiet(3, "after both resets in mid-fade");
+    full_update(ZERO);
+
+    // Around the end of an update
+    request_update(MID_POSITIVE);
+    wait_dsp_cycle(start_cycle + reference_cycles - 6);
+    reset_both(offsets[7]);
+    expect_quiet(3, "after both resets at the end of an update");
+    full_update(LARGEST);
+  endtask
+
+  // ==========================================================================
+  // Run: START during a synthesis and during a fade
+  // ==========================================================================
+
+  task automatic run_fade_start();
+    logic [31:0] status;
+    bit          seen;
+    int          started;
+    int          finished;
+
+    // Two STARTs in consecutive transfers: the second is refused
+    bus.delete();
+    push_case(TYPICAL);
+    push_write(CTRL, START);
+    push_write(CTRL, START);
+    run_bus();
+    begin
+      request_t request;
+      request.index       = TYPICAL;
+      request.start_cycle = int'(start_cycle);
+      request.measure     = 1'b0;
+      pending.push_back(request);
+    end
+    expect_status(ALL & ~SYNTH, BUSY | REFUSED_BUSY, "two STARTs back to back");
+    clear_flags(REFUSED_BUSY);
+    finish_update(TYPICAL, 0, 0);
+
+    // A START in mid-synthesis is refused, and its registers do not reach the update
+    request_update(LARGEST);
+    dsp_cycles(2000);
+    refused_update(MOST_NEGATIVE, REFUSED_BUSY);
+    expect_status(ALL, BUSY | SYNTH | SET_VALID | REFUSED_BUSY, "START during a synthesis");
+    clear_flags(REFUSED_BUSY);
+    wait_fades_started(2, UPDATE_LIMIT, "update to largest");
+    wait_status(DONE, DONE, 20, 0, "DONE of the update to largest");
+    clear_flags(DONE);
+
+    // A START in mid-fade is accepted; its commit waits for the swap
+    hold_step = 9;
+    wait_steps(1 + 3, FADE_LIMIT, "fade to largest");
+    request_update(MOST_NEGATIVE);
+    wait_status(SYNTH, SYNTH, 10, 0, "SYNTH of a START during a fade");
+    expect_status(ALL, BUSY | SYNTH | FADING | SET_VALID, "START during a fade");
+    wait_status(COMMIT_WAIT, COMMIT_WAIT, 400, 16, "COMMIT_WAIT");
+    expect_status(ALL, BUSY | COMMIT_WAIT | FADING | SET_VALID, "commit waiting for the swap");
+    if (steps_done != 1 + 9 || link_state != LINK_WAIT)
+      fail($sformatf("the fade moved while held after step 9: %0d steps done", steps_done - 1));
+    dsp_cycles(500);
+    refused_update(ZERO, REFUSED_BUSY);
+    clear_flags(REFUSED_BUSY);
+    expect_status(ALL, BUSY | COMMIT_WAIT | FADING | SET_VALID, "commit still waiting");
+    started   = fades_started;
+    hold_step = 0;
+    wait_fades_done(2, FADE_LIMIT, "fade to largest");
+    wait_fades_started(started + 1, 2000, "fade to most_negative after the swap");
+    wait_status(DONE, DONE, 20, 0, "DONE of the update to most_negative");
+    clear_flags(DONE);
+    expect_status(COMMIT_WAIT | SYNTH, 32'h0, "after the waiting commit");
+
+    // A START in mid-fade whose synthesis ends after the swap
+    wait_steps(1 + 16 + 2, FADE_LIMIT, "fade to most_negative");
+    started  = fades_started;
+    finished = fades_done;
+    request_update(SMALL_NEGATIVE);
+    wait_fades_done(finished + 1, FADE_LIMIT, "fade to most_negative");
+    seen = 1'b0;
+    while (fades_started == started) begin
+      read_status(status);
+      if ((status & COMMIT_WAIT) != 32'h0)
+        seen = 1'b1;
+      hclk_cycles(20);
+    end
+    if (seen)
+      fail("COMMIT_WAIT with no fade in progress");
+    wait_fades_started(started + 1, UPDATE_LIMIT, "update to small_negative");
+    wait_status(DONE, DONE, 20, 0, "DONE of the update to small_negative");
+    clear_flags(DONE);
+    wait_fades_done(finished + 2, FADE_LIMIT, "fade to small_negative");
+    expect_quiet(3, "at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: eq_block_start
+  // ==========================================================================
+
+  task automatic run_strobes();
+    // Strobes during the synthesis are ignored, and the first step needs none
+    request_update(TYPICAL);
+    for (int n = 0; n < 6; n++) begin
+      dsp_cycles(1500);
+      strobe_request = 1'b1;
+    end
+    strobe_delay = 1;
+    wait_fades_started(1, UPDATE_LIMIT, "update to typical");
+    wait_status(DONE, DONE, 20, 0, "DONE");
+    clear_flags(DONE);
+    wait_fades_done(1, FADE_LIMIT, "fade to typical");
+
+    // Strobes inside each step are ignored, also on the edge that takes the
+    // last beat; the strobe that counts comes 2 to 23 cycles after the step
+    strobe_beats      = '0;
+    strobe_beats[0]   = 1'b1;
+    strobe_beats[1]   = 1'b1;
+    strobe_beats[37]  = 1'b1;
+    strobe_beats[64]  = 1'b1;
+    strobe_beats[126] = 1'b1;
+    strobe_beats[127] = 1'b1;
+    for (int s = 1; s <= STEPS; s++)
+      strobe_delays[s] = 1 + (s * 7) % 23;
+    strobe_lengths[5]  = 4;
+    strobe_lengths[11] = 15;
+    strobe_lengths[16] = 3;
+    hold_step = 8;
+    request_update(LARGEST);
+    wait_fades_started(2, UPDATE_LIMIT, "update to largest");
+    wait_status(DONE, DONE, 20, 0, "DONE");
+    clear_flags(DONE);
+
+    // No strobe: the fade waits and nothing moves, after step 8 and after step 16
+    wait_steps(1 + 8, FADE_LIMIT, "fade to largest");
+    dsp_cycles(3000);
+    expect_status(ALL, FADING | SET_VALID, "fade held after step 8");
+    if (steps_done != 1 + 8)
+      fail("the fade went on without a strobe after step 8");
+    hold_step = 16;
+    wait_steps(1 + 16, FADE_LIMIT, "fade to largest");
+    dsp_cycles(1500);
+    expect_status(ALL, FADING | SET_VALID, "fade held after step 16");
+    if (fades_done != 1)
+      fail("the swap came without its strobe");
+    hold_step = 0;
+    wait_fades_done(2, FADE_LIMIT, "fade to largest");
+    strobe_beats = '0;
+    expect_status(ALL, SET_VALID, "after the swap");
+
+    // Strobes with no fade are ignored
+    for (int n = 0; n < 4; n++) begin
+      strobe_request = 1'b1;
+      dsp_cycles(200);
+    end
+    expect_quiet(3, "strobes with no fade");
+  endtask
+
+  // ==========================================================================
+  // Run: window and dispersion extremes
+  // ==========================================================================
+
+  task automatic run_extremes();
+    full_update(LARGEST);
+    full_update(SMALL_NEGATIVE);
+    full_update(ZERO);
+    full_update(MID_POSITIVE);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    real watchdog;
+
+    errors           = 0;
+    link_state       = LINK_IDLE;
+    pending.delete();
+    fade_new         = 0;
+    fade_old         = 0;
+    fade_step        = 0;
+    beat             = 0;
+    set_valid_model  = 1'b0;
+    committed        = 0;
+    held             = 1'b0;
+    held_data        = '0;
+    held_last        = 1'b0;
+    beat_stalled     = 1'b0;
+    step_first_cycle = 0;
+    step_ready_high  = 1'b0;
+    dsp_cycle        = 0;
+    dsp_low_edges    = 0;
+    dsp_known        = 1'b0;
+    fades_started    = 0;
+    fades_done       = 0;
+    steps_done       = 0;
+    beats_done       = 0;
+    reset_fall_time  = 0.0;
+    update_cycles_last = 0;
+    update_cycles_max  = 0;
+    step_cycles_max  = 0;
+    measure_steps    = 1'b0;
+    stalled_positions = '0;
+    ready_mode       = READY_HIGH;
+    strobe_delay     = 3;
+    for (int s = 0; s <= STEPS; s++) begin
+      strobe_delays[s]  = 0;
+      strobe_lengths[s] = 0;
+    end
+    strobe_left      = 0;
+    release_wait     = 0;
+    strobe_hold      = 1'b0;
+    hold_step        = 0;
+    strobe_request   = 1'b0;
+    strobe_beats     = '0;
+    strobe_sent      = 1'b0;
+    strobe_beat_done = -1;
+    wait_count       = 0;
+    stall_left       = 0;
+    lfsr             = 16'hACE1;
+    ahb_known        = 1'b0;
+    ahb_low_edges    = 0;
+    release_with_bus = 1'b0;
+    start_time       = 0.0;
+    start_cycle      = 0;
+    starts_written   = 0;
+    access_pattern   = 1;
+    reference_cycles = 0;
+    data_to_other    = 1'b0;
+    other_ready      = 1'b1;
+    coef_ready       = 1'b0;
+    eq_block_start   = 1'b0;
+    hclk             = 1'b0;
+    clk_dsp          = 1'b0;
+    shadow_reset();
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
+    if (!$value$plusargs("period_ns=%f", dsp_period) || dsp_period <= 0.0)
+      dsp_period = 0.709;
+    dsp_period_ps    = longint'(dsp_period * 1000.0);
+    dsp_period       = dsp_period_ps / 1000.0;
+    dsp_reset_length = DSP_RESET_NS > 17.5 * dsp_period ? DSP_RESET_NS : 17.5 * dsp_period;
+
+    define_cases();
+    check_case_list();
+    for (int i = 0; i < CASES; i++)
+      load_case(i);
+
+    // Clocks: clk_dsp from +period_ns, hclk at 400 MHz, unrelated phases
+    fork
+      forever begin
+        #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+        #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+      end
+      begin
+        #(DSP_PHASE_PS * 1ps);
+        forever begin
+          clk_dsp = 1'b1;
+          #((dsp_period_ps / 2) * 1ps);
+          clk_dsp = 1'b0;
+          #((dsp_period_ps - dsp_period_ps / 2) * 1ps);
+        end
+      end
+    join_none
+
+    case (test)
+      "workload":   watchdog = 100_000.0;
+      "registers":  watchdog = 60_000.0;
+      "stalls":     watchdog = 120_000.0;
+      "reset_dsp":  watchdog = 250_000.0;
+      "reset_bus":  watchdog = 250_000.0;
+      "reset_both": watchdog = 150_000.0;
+      "fade_start": watchdog = 150_000.0;
+      "strobes":    watchdog = 80_000.0;
+      "extremes":   watchdog = 100_000.0;
+      default:      watchdog = 1_000.0;
+    endcase
+    fork
+      begin
+        #(watchdog);
+        fail($sformatf("watchdog: run %s still going after %0.0f ns", test, watchdog));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    power_on();
+
+    case (test)
+      "workload":   run_workload();
+      "registers":  run_registers();
+      "stalls":     run_stalls();
+      "reset_dsp":  run_reset_dsp();
+      "reset_bus":  run_reset_bus();
+      "reset_both": run_reset_both();
+      "fade_start": run_fade_start();
+      "strobes":    run_strobes();
+      "extremes":   run_extremes();
+      default:      fail({"unknown test ", test});
+    endcase
+
+    hclk_cycles(10);
+    note($sformatf("%0d fades, %0d steps and %0d beats checked", fades_done, steps_done, beats_done));
+    if (pending.size() != 0 || link_state != LINK_IDLE)
+      fail("the run ended with an update or fade outstanding");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in run %s", errors, test);
+    $finish;
+  end
+
+  always @(negedge rst_dsp_n)
+    reset_fall_time = $realtime;
+
+  // hresetn: outputs at their reset values from the second edge on
+  always @(posedge hclk) begin : bus_monitor
+    if (hresetn !== 1'b1) begin
+      ahb_low_edges++;
+      if (ahb_low_edges >= 2) begin
+        ahb_known = 1'b1;
+        if (hreadyout !== 1'b1 || hresp !== 1'b0 || irq !== 1'b0)
+          fail($sformatf("in hresetn: hreadyout %b hresp %b irq %b", hreadyout, hresp, irq));
+      end
+    end else begin
+      ahb_low_edges = 0;
+      if (ahb_known && $isunknown(irq))
+        fail("irq is unknown");
+    end
+  end
+
+endmodule
