@@ -380,8 +380,18 @@ module cdcs #(
     .new_data     (new_data)
   );
 
+  // Opens on the commit pulse, so the unit sees the edge that samples it
+  logic fade_clock;
+
+  cdcs_clock_gate u_gate_fade (
+    .clk         (dsp_clock),
+    .enable      (update_done | fade_active | dsp_reset),
+    .test_enable (scan_en),
+    .gated_clock (fade_clock)
+  );
+
   cdcs_crossfade u_crossfade (
-    .clk            (dsp_clock),
+    .clk            (fade_clock),
     .reset          (dsp_reset),
     .commit_done    (update_done),
     .eq_block_start (eq_block_start),
