@@ -4,7 +4,7 @@
 
 // A write replaces the word and a read during a write returns the old word.
 // rd_out holds data only in the cycle after an access with ce_in high and is
-// unknown after any other edge, as the kit's timing view implies.
+// unknown after any other edge, as in the kit's own model.
 
 module fakeram7_128x64 (
   output reg  [63:0] rd_out,

@@ -230,7 +230,7 @@ module periph_handshake;
     check(status[5:0] == 6'd0, $sformatf("no return to idle, STATUS %08h", status));
   endtask
 
-  task automatic issue_start(input logic [47:0] disp);
+  task automatic request_start(input logic [47:0] disp);
     write(DISP_LO, disp[31:0]);
     write(DISP_HI, {16'd0, disp[47:32]});
     hsel   = 1'b1;
@@ -246,7 +246,7 @@ module periph_handshake;
   // A START that must complete with DONE and its own snapshot
   task automatic clean_update(input logic [47:0] disp);
     logic [31:0] status;
-    issue_start(disp);
+    request_start(disp);
     next_cycle();
     check(request, "START accepted");
     wait_idle(status);
@@ -281,7 +281,7 @@ module periph_handshake;
     for (int d = 0; d <= handshake_cycles; d++) begin
       sweep = $sformatf("hresetn at %0d", d);
       disp = 48'h1000_0000_0000 + d;
-      issue_start(disp);
+      request_start(disp);
       repeat (d) next_cycle();
       hresetn = 1'b0;
       @(posedge hclk);
@@ -299,7 +299,7 @@ module periph_handshake;
     for (int d = 0; d <= handshake_cycles * HCLK_PERIOD / DSP_PERIOD + 4; d++) begin
       sweep = $sformatf("rst_dsp_n at %0d", d);
       disp = 48'h3000_0000_0000 + d;
-      issue_start(disp);
+      request_start(disp);
       repeat (d) @(posedge clk_dsp);
       #(DSP_PERIOD/3);
       rst_dsp_n = 1'b0;
@@ -321,7 +321,7 @@ module periph_handshake;
     update_cycles = 4 * UPDATE_CYCLES;
     for (int d = 2; d <= handshake_cycles; d++) begin
       sweep = $sformatf("hresetn and new START at %0d", d);
-      issue_start(48'h7000_0000_0000 + d);
+      request_start(48'h7000_0000_0000 + d);
       repeat (d) next_cycle();
       hresetn = 1'b0;
       repeat (4) next_cycle();
@@ -335,7 +335,7 @@ module periph_handshake;
     // high must not start another update. A full-length reset then clears it.
     for (int d = 0; d <= handshake_cycles * HCLK_PERIOD / DSP_PERIOD + 4; d += 2) begin
       sweep = $sformatf("short rst_dsp_n at %0d", d);
-      issue_start(48'h9000_0000_0000 + d);
+      request_start(48'h9000_0000_0000 + d);
       next_cycle();
       check(request, "request high before the short reset");
       repeat (d) @(posedge clk_dsp);
@@ -359,7 +359,7 @@ module periph_handshake;
     // Both resets together in mid-handshake
     for (int d = 0; d <= handshake_cycles; d += 3) begin
       sweep = $sformatf("both at %0d", d);
-      issue_start(48'h5000_0000_0000 + d);
+      request_start(48'h5000_0000_0000 + d);
       repeat (d) next_cycle();
       hresetn = 1'b0;
       rst_dsp_n = 1'b0;
