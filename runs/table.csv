@@ -1,0 +1,6 @@
+run,rtl,lanes,stage,setup_wns_func_ps,setup_tns_func_ps,setup_wns_shift_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+place_01,working tree before df7e3a1,4,placed,-65.4,-963.5,5077.5,19.1,0,not routed,15719,101888,place_01_digit_fanout.rst
+place_02,working tree before df7e3a1,4,placed,3.3,0.0,,19.0,0,not routed,15756,101678,place_01_digit_fanout.rst
+place_03,7523d8a,4,placed,17.6,0.0,5077.5,19.0,0,not routed,15851,103588,place_03_chain_end.rst
+place_04,7523d8a,4,placed,17.6,0.0,5108.8,18.8,0,not routed,15836,103384,place_04_open_chain_inputs.rst
+place_05,7523d8a,4,placed,15.1,0.0,5117.5,18.1,0,not routed,15832,103250,place_05_bank_grid.rst
