@@ -152,3 +152,16 @@ $(BUILD)/sizing/synth_%.v: $(STAMPS)/sizing_%.md5
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.v $(BUILD)/reports $(BUILD)/logs \
 	    $(BUILD)/stamps $(BUILD)/sizing $(BUILD)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+.PHONY: ci model-test function
+
+ci: model-test function all check-floorplan-fails early
+
+model-test:
+	python3 -m pytest -q model
+
+function:
+	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
