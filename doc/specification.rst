@@ -853,6 +853,13 @@ below. It is fixed at RTL freeze from the synthesized area.
    * - Core
      - 45,119 um2, about 186 x 242 um
 
+The synthesized netlist at four lanes is larger than the estimate, with about
+15,400 um2 of standard cells once scan flops replace the plain ones. The flow
+sizes the die from that netlist by the same rule, which gives a die of
+206.928 x 268.920 um with a core margin of 2.16 um (61.9% at the floorplan,
+placement 05 in the runs records). The README gives the outline of the
+current netlist.
+
 9.2 Arrangement
 ---------------
 

@@ -282,7 +282,7 @@ module cdcs_tb;
   // ==========================================================================
 
   typedef enum int {LINK_IDLE, LINK_SEND, LINK_WAIT} link_state_t;
-  typedef enum int {READY_HIGH, READY_TOGGLE, READY_POSITIONS, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_POSITIONS, READY_BURSTS, READY_RANDOM} ready_mode_t;
 
   typedef struct {
     int index;
@@ -325,7 +325,6 @@ module cdcs_tb;
   ready_mode_t  ready_mode;
   int           strobe_delay;
   int           strobe_delays [STEPS + 1];
-  bit           strobe_hold;
   int           hold_step;
   bit           strobe_request;
   bit [BEATS-1:0] strobe_beats;
@@ -365,12 +364,12 @@ module cdcs_tb;
 
   function automatic void begin_fade();
     request_t request;
-    request   = pending.pop_front();
-    fade_new  = request.index;
-    fade_old  = committed;
-    fade_step = set_valid_model ? 1 : STEPS;
-    beat      = 0;
-    link_state = LINK_SEND;
+    request          = pending.pop_front();
+    fade_new         = request.index;
+    fade_old         = committed;
+    fade_step        = set_valid_model ? 1 : STEPS;
+    beat             = 0;
+    link_state       = LINK_SEND;
     strobe_beat_done = -1;
     fades_started++;
     if (request.measure) begin
@@ -390,10 +389,10 @@ module cdcs_tb;
       expected = expected_coefficient(k);
       seen     = data[32 * i +: 32];
       if (seen !== expected) begin
-        fail($sformatf("%s step %0d beat %0d coefficient %0d: expected re %0d im %0d, got re %0d im %0d (%s over %s)",
+        fail($sformatf("%s step %0d beat %0d coefficient %0d: expected re %0d im %0d, got re %0d im %0d (old set %s)",
                        case_name[fade_new], fade_step, beat, k,
                        $signed(expected[15:0]), $signed(expected[31:16]), $signed(seen[15:0]), $signed(seen[31:16]),
-                       case_name[fade_new], fade_step == STEPS ? "nothing" : case_name[fade_old]));
+                       fade_step == STEPS ? "unused" : case_name[fade_old]));
         break;
       end
     end
@@ -514,16 +513,27 @@ module cdcs_tb;
         ready_next = !coef_ready;
       READY_POSITIONS:
         ready_next = !((next_beat() % 16) == ((next_step() - 1) % 16) && !beat_stalled);
+      READY_BURSTS: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          ready_next = 1'b0;
+        end else if ((next_beat() % 16) == ((next_step() - 1) % 16) && !beat_stalled) begin
+          stall_left = 1 + (next_beat() / 16 + next_step()) % 7;
+          ready_next = 1'b0;
+        end else begin
+          ready_next = 1'b1;
+        end
+      end
       READY_RANDOM: begin
         lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
         if (stall_left > 0) begin
           stall_left--;
           ready_next = 1'b0;
-        end else if (lfsr[7:0] == 8'h35) begin
+        end else if (lfsr[4:0] == 5'h15) begin
           stall_left = 9 + int'(lfsr[11:8]);
           ready_next = 1'b0;
         end else begin
-          ready_next = lfsr[1:0] != 2'b00;
+          ready_next = lfsr[0];
         end
       end
       default:
@@ -543,7 +553,7 @@ module cdcs_tb;
       strobe_next      = 1'b1;
       strobe_beat_done = beat;
     end
-    if (link_state == LINK_WAIT && !strobe_hold && fade_step != hold_step && !strobe_sent) begin
+    if (link_state == LINK_WAIT && fade_step != hold_step && !strobe_sent) begin
       delay = strobe_delays[fade_step] > 0 ? strobe_delays[fade_step] : strobe_delay;
       if (wait_count + 1 >= delay) begin
         strobe_next = 1'b1;
@@ -991,9 +1001,13 @@ module cdcs_tb;
     end
   endtask
 
+  function automatic bit beat_reached(int step_count, int beat_index);
+    return steps_done > step_count || (steps_done == step_count && link_state == LINK_SEND && beat >= beat_index);
+  endfunction
+
   // Returns at beat beat_index of the step that follows step_count finished steps
   task automatic wait_beat(int step_count, int beat_index, int limit, string what);
-    for (int n = 0; steps_done < step_count || (steps_done == step_count && !(link_state == LINK_SEND && beat >= beat_index)); n++) begin
+    for (int n = 0; !beat_reached(step_count, beat_index); n++) begin
       if (n >= limit) begin
         fail($sformatf("%s: beat %0d never came", what, beat_index));
         break;
@@ -1017,7 +1031,9 @@ module cdcs_tb;
     write_reg(CTRL, START | (irq_enable_model ? IRQ_ENABLE : 32'h0));
   endtask
 
-  // Writes a case and START back to back, and expects it to be accepted
+  // Writes a case and START back to back, and expects it to be accepted. The
+  // registers are rewritten with another case in the next transfers, which
+  // must not reach the update.
   task automatic request_update(int index, bit measure = 0);
     request_t request;
     int       written;
@@ -1049,6 +1065,8 @@ module cdcs_tb;
   task automatic finish_update(int index, int started, int finished);
     wait_fades_started(started + 1, UPDATE_LIMIT, {"update to ", case_name[index]});
     wait_status(DONE, DONE, 20, 0, {"DONE after the update to ", case_name[index]});
+
+    // BUSY falls within four hclk cycles of DONE
     hclk_cycles(2);
     expect_status(BUSY | SYNTH | COMMIT_WAIT, 32'h0, {"four cycles after DONE of ", case_name[index]});
     clear_flags(DONE);
@@ -1345,7 +1363,9 @@ module cdcs_tb;
   // ==========================================================================
 
   task automatic run_stalls();
-    // Random stalls, some longer than the read pipeline
+    // Random stalls, half the cycles, some longer than the read pipeline.
+    // A stall that starts while the last one is still being recovered from
+    // is what exercises the holding register, and sparse patterns miss it.
     ready_mode = READY_RANDOM;
     full_update(TYPICAL);
 
@@ -1359,6 +1379,17 @@ module cdcs_tb;
     // coef_ready toggling every cycle
     ready_mode = READY_TOGGLE;
     full_update(MOST_NEGATIVE);
+
+    // Stalls of 2 to 8 cycles, starting at every beat position
+    ready_mode = READY_BURSTS;
+    stalled_positions = '0;
+    full_update(MID_POSITIVE);
+    if (stalled_positions != '1)
+      fail($sformatf("the stall bursts missed beat positions: %h", ~stalled_positions));
+
+    // Random stalls over every step of a fade
+    ready_mode = READY_RANDOM;
+    full_update(MID_NEGATIVE);
     ready_mode = READY_HIGH;
   endtask
 
@@ -1367,6 +1398,8 @@ module cdcs_tb;
   // ==========================================================================
 
   int reference_cycles;
+  int outcome_aborted;
+  int outcome_other;
 
   // rst_dsp_n falls offset ns after the edge that completes the START write
   task automatic reset_across_start(real offset);
@@ -1395,6 +1428,10 @@ module cdcs_tb;
       fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected ABORTED", offset, hex(status)));
     else if (offset < -10.0 && status != REFUSED_RESET)
       fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected REFUSED_RESET", offset, hex(status)));
+    if (status == ABORTED)
+      outcome_aborted++;
+    else
+      outcome_other++;
     clear_flags(ABORTED | REFUSED_RESET);
   endtask
 
@@ -1407,8 +1444,11 @@ module cdcs_tb;
     reference_cycles = update_cycles_last;
 
     // Reset over the start of the handshake, in quarter nanoseconds
+    outcome_aborted = 0;
+    outcome_other   = 0;
     for (int quarter = -44; quarter <= 48; quarter++)
       reset_across_start(0.25 * quarter);
+    note($sformatf("resets over START: %0d ABORTED, %0d REFUSED_RESET", outcome_aborted, outcome_other));
     expect_quiet(2, "after the resets over START");
 
     // Reset in mid-update, then an access in the first cycle after it
@@ -1428,7 +1468,9 @@ module cdcs_tb;
     expect_quiet(4, "after a reset in mid-update");
 
     // Reset around the end of the handshake, in clk_dsp cycles from the first beat
-    end_offsets = '{-20, -16, -12, -8, -4, 0, 4, 8};
+    end_offsets     = '{-20, -16, -12, -8, -4, 0, 4, 8};
+    outcome_aborted = 0;
+    outcome_other   = 0;
     foreach (end_offsets[i]) begin
       request_update(MOST_NEGATIVE);
       wait_dsp_cycle(start_cycle + reference_cycles + end_offsets[i]);
@@ -1439,9 +1481,15 @@ module cdcs_tb;
       if (status !== DONE && status !== ABORTED)
         fail($sformatf("reset %0d cycles from the first beat: STATUS is %s, expected DONE or ABORTED alone",
                        end_offsets[i], hex(status)));
+      if (status == ABORTED)
+        outcome_aborted++;
+      else
+        outcome_other++;
       clear_flags(DONE | ABORTED);
       expect_quiet(2, "after a reset at the end of an update");
     end
+
+    note($sformatf("resets at the end of an update: %0d ABORTED, %0d DONE", outcome_aborted, outcome_other));
 
     // Reset in mid-fade: coef_valid falls, and the next update sends step 16 alone
     full_update(SMALL_NEGATIVE);
@@ -1864,7 +1912,6 @@ module cdcs_tb;
     end
     strobe_left      = 0;
     release_wait     = 0;
-    strobe_hold      = 1'b0;
     hold_step        = 0;
     strobe_request   = 1'b0;
     strobe_beats     = '0;
