@@ -154,6 +154,69 @@ clean:
 	    $(BUILD)/stamps $(BUILD)/sizing $(BUILD)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------------------
+ROUTE        := build/route
+ROUTE_SETUP  := $(SETTINGS) flow/route_setup.tcl tools/layout_hooks.tcl $(SDC)
+
+INPUTS_cts       = $(BUILD)/5_place.odb flow/cts.tcl $(ROUTE_SETUP)
+INPUTS_route     = $(ROUTE)/4_cts.odb flow/route.tcl $(ROUTE_SETUP)
+INPUTS_eco_shift = $(ROUTE)/6_route.odb flow/eco.tcl $(ROUTE_SETUP)
+INPUTS_eco_func  = $(ROUTE)/6_eco_shift.odb flow/eco.tcl $(ROUTE_SETUP)
+INPUTS_finish    = $(ROUTE)/6_eco_func.odb flow/finish.tcl flow/merge_gds.py $(ROUTE_SETUP)
+
+$(STAMPS)/cts.md5:       $(BUILD)/5_place.odb
+$(STAMPS)/route.md5:     $(ROUTE)/4_cts.odb
+$(STAMPS)/eco_shift.md5: $(ROUTE)/6_route.odb
+$(STAMPS)/eco_func.md5:  $(ROUTE)/6_eco_shift.odb
+$(STAMPS)/finish.md5:    $(ROUTE)/6_eco_func.odb
+
+.PHONY: cts route eco finish skew-report hold-area vt-share layout-checks layout-checks-fail
+
+cts: $(ROUTE)/4_cts.odb
+$(ROUTE)/4_cts.odb: $(STAMPS)/cts.md5
+	@mkdir -p $(ROUTE)
+	cp $(BUILD)/5_place.odb $(ROUTE)/5_place.odb
+	$(call run_stage,cts,clock tree and repair,$(LAYOUT) flow/cts.tcl)
+
+route: $(ROUTE)/6_route.odb
+$(ROUTE)/6_route.odb: $(STAMPS)/route.md5
+	$(call run_stage,route,global and detailed route,$(LAYOUT) flow/route.tcl)
+
+# Shift goes first, because its hold repair pads port paths that func then
+# repairs for setup.
+eco: $(ROUTE)/6_eco_func.odb
+$(ROUTE)/6_eco_shift.odb: $(STAMPS)/eco_shift.md5
+	$(call run_stage,eco_shift,repair in shift,env MODE=shift ECO_FROM=6_route $(LAYOUT) flow/eco.tcl)
+$(ROUTE)/6_eco_func.odb: $(STAMPS)/eco_func.md5
+	$(call run_stage,eco_func,repair in func,env MODE=func ECO_FROM=6_eco_shift $(LAYOUT) flow/eco.tcl)
+
+finish: $(ROUTE)/final.gds
+$(ROUTE)/final.gds: $(STAMPS)/finish.md5
+	$(call run_stage,finish,fill$(,) final database and GDS,$(LAYOUT) flow/finish.tcl)
+
+skew-report: $(ROUTE)/final.gds
+	$(LAYOUT) flow/skew_report.tcl
+
+hold-area: $(ROUTE)/final.gds
+	$(LAYOUT) flow/hold_area.tcl
+
+vt-share: $(ROUTE)/final.gds
+	$(LAYOUT) flow/vt_share.tcl
+
+layout-checks: skew-report hold-area vt-share
+
+# Each check must reject the placed database, which has no tree and no
+# hold buffers.
+layout-checks-fail: $(ROUTE)/final.gds
+	@for check in skew_report hold_area; do \
+	    if env STAGE=5_place $(LAYOUT) flow/$$check.tcl > $(ROUTE)/logs_$${check}_bad.txt 2>&1; then \
+	        echo "$$check passed the placed database"; exit 1; \
+	    fi; \
+	    echo "$$check rejects the placed database"; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
@@ -165,3 +228,82 @@ model-test:
 
 function:
 	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# ------------------------------------------------------------------------------
+# Equivalence with the RTL
+# ------------------------------------------------------------------------------
+# The placed database by default. EQ_DB can name a routed database or netlist.
+EQ_DB ?= $(BUILD)/5_place.odb
+
+include tools/eqcheck.mk
+
+.PHONY: eqcheck eqcheck-fails
+
+eqcheck: $(EQ_REFERENCE)/ref.v $(EQ_RUN)/in/net.v $(EQ_RUN)/job.yaml
+	@$(call eq_check,$(EQ_RUN)); exit $$status
+
+# A netlist with one gate's inputs swapped must be proved different (exit 1).
+eqcheck-fails: $(EQ_REFERENCE)/ref.v $(EQ_DAMAGED)/in/net.v $(EQ_DAMAGED)/job.yaml
+	@$(call eq_check,$(EQ_DAMAGED)); \
+	if [ $$status -ne 1 ]; then echo "the damaged netlist was not proved different"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+# FOURSTATE_RTL can name a copy of the RTL, to see the check fail on it.
+FOURSTATE_RTL ?= rtl
+FOURSTATE_OUT := build/verif/fourstate
+FOURSTATE_SOURCES = $(FOURSTATE_RTL)/cdcs_pkg.sv \
+    $(filter-out %/cdcs_pkg.sv,$(sort $(wildcard $(FOURSTATE_RTL)/*.sv))) \
+    $(sort $(wildcard tb/models/*.sv)) tests/fourstate_tb.sv
+
+.PHONY: fourstate
+
+fourstate:
+	@mkdir -p $(FOURSTATE_OUT)
+	@if $(SIMULATOR) sim --timescale 1ps/1ps --top fourstate_tb --seed 1 --threads 4 --build-threads 4 \
+	        $(FOURSTATE_SOURCES) > $(FOURSTATE_OUT)/sim.log 2>&1 && \
+	    grep -q '^FOURSTATE PASS' $(FOURSTATE_OUT)/sim.log; then \
+	    echo "fourstate PASS"; \
+	else \
+	    grep -m 20 'ERROR\|FOURSTATE' $(FOURSTATE_OUT)/sim.log; \
+	    echo "fourstate FAIL, log in $(FOURSTATE_OUT)/sim.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+# The kit's Verilog holds the RVT cells only. The other flavours have the same
+# functions, so their models are the RVT ones under the flavour's name.
+SCAN_DB     ?= $(BUILD)/5_place.odb
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_OUT    := build/verif/scan
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELLS   := $(filter-out %/dff.v %/empty.v,$(wildcard $(KIT_VERILOG)/*.v))
+
+.PHONY: scan-sim
+
+$(SCAN_OUT)/cells.v: $(KIT_CELLS) $(KIT_VERILOG)/empty.v
+	@mkdir -p $(SCAN_OUT)
+	cat $(KIT_CELLS) $(KIT_VERILOG)/empty.v > $@.tmp
+	for flavour in L SL; do \
+	    sed -n '/^module\|^primitive/,$$p' $(KIT_CELLS) $(KIT_VERILOG)/empty.v | \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" >> $@.tmp; \
+	done
+	mv $@.tmp $@
+
+# The netlist is written on every call and the database is never rebuilt
+# here, so the check always runs on the layout as it stands.
+scan-sim: $(SCAN_OUT)/cells.v
+	SCAN_SIM_DB=$(SCAN_DB) SCAN_SIM_NETLIST=$(SCAN_OUT)/cdcs_placed.v \
+	    $(LAYOUT) flow/scan_sim_netlist.tcl > $(SCAN_OUT)/netlist.log 2>&1 || \
+	    { tail -5 $(SCAN_OUT)/netlist.log; echo "scan-sim FAIL, no netlist"; exit 1; }
+	@if $(SIMULATOR) sim --timescale 1ps/1ps -nospecify --top scan_shift_tb --seed 1 --threads 4 --build-threads 4 \
+	        $(SCAN_OUT)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
+	        $(SCAN_OUT)/cdcs_placed.v tests/scan_shift_tb.sv +chains=$(SCAN_CHAINS) > $(SCAN_OUT)/sim.log 2>&1 && \
+	    grep -q '^SCAN SHIFT PASS' $(SCAN_OUT)/sim.log; then \
+	    echo "scan-sim PASS"; \
+	else \
+	    grep -m 20 'ERROR\|Error\|error\|SCAN SHIFT' $(SCAN_OUT)/sim.log; \
+	    echo "scan-sim FAIL, log in $(SCAN_OUT)/sim.log"; exit 1; \
+	fi

@@ -124,11 +124,12 @@ set core_y2 [expr {$die_height - $m}]
 # Bank columns: Y west with pins east, X east with pins west, row 0 on top.
 set bank_x_x  [snap_down [expr {$core_x2 - $east_strip - $bank_w}] $macro_x_step]
 set bank_y_x  [snap_down [expr {$bank_x_x - $bank_channel - $bank_w}] $macro_x_step]
-set bank_span [expr {8 * $bank_h}]
+set bank_pitch [expr {$bank_h + $macro_gap}]
+set bank_span  [expr {8 * $bank_pitch - $macro_gap}]
 set bank_top  [snap_down [expr {($core_y1 + $core_y2 - $keepout_size + $bank_span) / 2.0}] $macro_y_step]
 set bank_bottom [expr {$bank_top - $bank_span}]
 for {set row 0} {$row < 8} {incr row} {
-    set y [expr {$bank_top - ($row + 1) * $bank_h}]
+    set y [expr {$bank_top - $row * $bank_pitch - $bank_h}]
     put_macro [find_macro "u_bank_memory.gen_bank_y\[$row\].u_sram.u_macro"] $bank_y_x $y MY
     put_macro [find_macro "u_bank_memory.gen_bank_x\[$row\].u_sram.u_macro"] $bank_x_x $y R0
 }
@@ -141,13 +142,13 @@ set buffer_x(b)  [snap_down [expr {$bank_y_x - $buffer_width}] $macro_x_step]
 foreach buffer {a b} {
     set left  $buffer_x($buffer)
     set right [expr {$left + $stack_pitch}]
-    put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[0\].u_sram.u_macro"] $left  [expr {$core_y1 + $work_h}] MY
+    put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[0\].u_sram.u_macro"] $left  [expr {$core_y1 + $work_h + $macro_gap}] MY
     put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[1\].u_sram.u_macro"] $left  $core_y1 MY
-    put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[2\].u_sram.u_macro"] $right [expr {$core_y1 + $work_h}] R0
+    put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[2\].u_sram.u_macro"] $right [expr {$core_y1 + $work_h + $macro_gap}] R0
     put_macro [find_macro "u_work_memory.gen_buffer_$buffer\[3\].u_sram.u_macro"] $right $core_y1 R0
     set channel($buffer) [list [expr {$left + $work_w}] $right]
 }
-set work_top [expr {$core_y1 + 2 * $work_h}]
+set work_top [expr {$core_y1 + 2 * $work_h + $macro_gap}]
 
 # ------------------------------------------------------------------------------
 # Channel mouths
@@ -229,13 +230,13 @@ foreach name $bus_pins {
 # register of the column.
 set pitch [expr {($bank_h - 2.0) / 64.0}]
 for {set row 0} {$row < 8} {incr row} {
-    set row_top [expr {$bank_top - $row * $bank_h - 1.0}]
+    set row_top [expr {$bank_top - $row * $bank_pitch - 1.0}]
     for {set bit 0} {$bit < 64} {incr bit} {
         set y [expr {$row_top - ($bit + 0.5) * $pitch}]
         put_pin "coef_data\[[expr {64 * $row + $bit}]\]" $pin_layer_ew $die_width $y
     }
 }
-set y [expr {$bank_top - 4 * $bank_h + 0.75}]
+set y [expr {$bank_top - 4 * $bank_pitch + 0.75}]
 foreach name {coef_valid coef_ready eq_block_start coef_last} {
     put_pin $name $pin_layer_ew $die_width $y
     set y [expr {$y - 0.5}]

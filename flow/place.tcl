@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/2_scan.odb
 source $flow_dir/load.tcl
 
+# Port buffers
+buffer_ports -inputs
+
 global_placement \
     -timing_driven \
     -routability_driven \

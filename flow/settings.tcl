@@ -48,6 +48,10 @@ set macro_y_step    0.048
 set macro_halo_x    0.54
 set macro_halo_y    1.08
 
+# Stacked macros keep a gap, because pins at an abutting edge crowd M4
+# against the neighbour and its ground.
+set macro_gap       0.576
+
 # Rows stop farther from a macro than its supply grid reaches, so the rail
 # beside each macro still meets the core straps.
 set grid_halo       0.54

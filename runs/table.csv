@@ -4,3 +4,5 @@ place_02,working tree before df7e3a1,4,placed,3.3,0.0,,19.0,0,not routed,15756,1
 place_03,7523d8a,4,placed,17.6,0.0,5077.5,19.0,0,not routed,15851,103588,place_03_chain_end.rst
 place_04,7523d8a,4,placed,17.6,0.0,5108.8,18.8,0,not routed,15836,103384,place_04_open_chain_inputs.rst
 place_05,7523d8a,4,placed,15.1,0.0,5117.5,18.1,0,not routed,15832,103250,place_05_bank_grid.rst
+place_06,7523d8a,4,placed,15.8,0.0,5063.9,24.2,0,not routed,15839,103631,route_01.rst
+route_01,7523d8a,4,routed,3.4,0.0,5471.3,6.0,0 (71 edges over reserve),0,16204,105624,route_01.rst

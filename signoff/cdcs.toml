@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/5_place.def"
-gds   = "build/flow/final.gds"
+def   = "build/route/final.def"
+gds   = "build/route/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

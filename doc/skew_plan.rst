@@ -1,0 +1,111 @@
+.. ----------------------------------------------------------------------------
+.. skew_plan.rst  Scheduled clock offsets and their achieved values
+.. ----------------------------------------------------------------------------
+
+=============
+1. Skew Plan
+=============
+
+clk_dsp enters on the north edge at the east side of the PLL keep-out, about
+330 um of Manhattan distance from the farthest bank macro. A trunk of two
+SLVT BUFx24 buffers on M6 and M7, at double width and spacing, runs from the
+clock mux u_clock_mux_dsp to the centre of the macro area, and the register
+tree is built below it with SLVT buffers. All offsets below are counted from
+the mean clk_dsp arrival at the registers, taken midway between early and
+late arrival, with macros and clock gates left out of the mean.
+
+1.1 Scheduled offsets
+---------------------
+
+The plan has two scheduled offsets, listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 30
+
+   * - Offset
+     - Sinks
+     - Value
+     - Reason
+   * - Macro early
+     - Clock pins of all 24 macros (u_work_memory.gen_buffer_a/b[0..3],
+       u_bank_memory.gen_bank_x/y[0..7])
+     - -60 +- 15 ps at SS, -35 +- 15 ps at FF
+     - A bank read carries 218 ps of access (240 ps with the 10% derate),
+       the wire and the role select in one cycle. Clocking the macros early
+       gives the read side about 60 ps. It also pays most of the macros'
+       50 ps input hold at FF. The write side can afford it, because every
+       macro input comes straight from a pin register beside the macro.
+   * - None
+     - Registers on coef_*, eq_block_start and the AHB-Lite ports
+     - 0 +- 15 ps
+     - Port budgets count from the mean arrival.
+
+1.2 How the offset is built
+---------------------------
+
+The macros' clock pins are disconnected before the tree is built, so the tree
+builder balances the registers alone. A root buffer is then tapped on the
+trunk ahead of its last buffer, and the macros get a small tree of their own
+below it. The root buffer is sized until the mean macro arrival sits at
+-60 ps at SS. The FF value follows from the same cells and wire, at about
+0.6 of the SS value, and is checked at its own corner. hclk gets 14 SLVT
+buffers behind u_clock_mux_hclk so that its registers arrive with clk_dsp's,
+because in mode shift both trees carry clk_scan and a chain crosses between
+them at the bus port registers.
+
+2. Achieved Values
+==================
+
+The table gives the values measured on the routed and extracted layout by
+``make skew-report`` (``flow/skew_report.tcl``), at SS and FF. They come from
+route 01 in the runs records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - clk_dsp mean register arrival
+     - 291.3 ps
+     - 200.5 ps
+     -
+   * - clk_dsp insertion delay (latest register)
+     - 303.7 ps
+     - 211.1 ps
+     - 380 ps
+   * - clk_dsp skew among registers
+     - 22.5 ps
+     - 18.7 ps
+     - 60 ps
+   * - Macro offsets, 24 macros
+     - -54.8 to -48.6 ps
+     - -47.7 to -41.2 ps
+     - -60 +- 15 (SS), -35 +- 15 (FF)
+   * - clk_dsp port registers, worst of 518
+     - +4.8 ps
+     - +5.5 ps
+     - 0 +- 15
+   * - hclk port registers, worst of 166
+     - -1.3 ps
+     - -2.0 ps
+     - 0 +- 15
+   * - hclk skew
+     - 2.1 ps
+     - 2.9 ps
+     -
+
+Every offset is within its tolerance. The macro offset at SS lands about
+8 ps short of the plan's -60 ps, inside the 15 ps tolerance.
+
+3. Hold Buffers
+===============
+
+Hold buffers carry the instance names hold<N>, so ``make hold-area``
+(``flow/hold_area.tcl``) can count them. Route 01 has 1,454 hold buffers with
+117.7 um2, 0.73% of 16,204 um2 of standard cells (fill, taps and macros
+excluded), against the budget of 7%. The plan had budgeted one buffer for
+each macro input, about 1.6%.
