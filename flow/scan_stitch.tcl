@@ -230,7 +230,7 @@ while {[llength $loads] > $scan_en_fanout} {
     set number 0
     foreach group [group_by_place $loads $scan_en_fanout] {
         set name  "scan_en_tree_${level}_$number"
-        set net   [odb::dbNet_create $block $name]
+        set net   [odb::dbNet_create $block "${name}_net"]
         set inst  [odb::dbInst_create $block $buffer $name]
         set x 0
         set y 0
