@@ -66,7 +66,8 @@
       "+test=reset_both",
       "+test=fade_start",
       "+test=strobes",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/specification.rst",

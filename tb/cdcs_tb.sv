@@ -53,6 +53,7 @@ module cdcs_tb;
 
   // Timing
   localparam real HCLK_PERIOD      = 2.5;
+  localparam real SCAN_PERIOD      = 10.0;
   localparam real DRIVE_DELAY      = 0.4;
   localparam real DSP_RESET_NS     = 12.0;
   localparam int  AHB_RESET_CYCLES = 4;
@@ -67,7 +68,7 @@ module cdcs_tb;
   // Coefficient cases
   // ==========================================================================
 
-  localparam int CASES          = 7;
+  localparam int CASES          = 8;
   localparam int ZERO           = 0;
   localparam int TYPICAL        = 1;
   localparam int LARGEST        = 2;
@@ -75,6 +76,7 @@ module cdcs_tb;
   localparam int SMALL_NEGATIVE = 4;
   localparam int MID_POSITIVE   = 5;
   localparam int MID_NEGATIVE   = 6;
+  localparam int SATURATING     = 7;
 
   string       case_name  [CASES];
   logic [47:0] case_disp  [CASES];
@@ -92,6 +94,7 @@ module cdcs_tb;
     case_name[SMALL_NEGATIVE] = "small_negative"; case_disp[SMALL_NEGATIVE] = 48'hFFFF_FFF0_0000;
     case_name[MID_POSITIVE]   = "mid_positive";   case_disp[MID_POSITIVE]   = 48'h0006_4000_0000;
     case_name[MID_NEGATIVE]   = "mid_negative";   case_disp[MID_NEGATIVE]   = 48'hFFFD_8000_0000;
+    case_name[SATURATING]     = "saturating";     case_disp[SATURATING]     = 48'hE440_F90D_7E6C;
 
     case_flat[ZERO]           = 11'd1024;         case_taper[ZERO]           = 11'd0;
     case_flat[TYPICAL]        = 11'd600;          case_taper[TYPICAL]        = 11'd300;
@@ -100,6 +103,7 @@ module cdcs_tb;
     case_flat[SMALL_NEGATIVE] = 11'd1024;         case_taper[SMALL_NEGATIVE] = 11'd0;
     case_flat[MID_POSITIVE]   = 11'd448;          case_taper[MID_POSITIVE]   = 11'd256;
     case_flat[MID_NEGATIVE]   = 11'd320;          case_taper[MID_NEGATIVE]   = 11'd384;
+    case_flat[SATURATING]     = 11'd802;          case_taper[SATURATING]     = 11'd0;
   endtask
 
   // ==========================================================================
@@ -168,6 +172,11 @@ module cdcs_tb;
 
   assign hready = data_to_other ? other_ready : hreadyout;
 
+  // Bench clocks. With scan_mode at 1 both domains run from clk_scan, so the
+  // bus manager and the equalizer model follow it too.
+  wire dsp_clock = scan_mode === 1'b1 ? clk_scan : clk_dsp;
+  wire bus_clock = scan_mode === 1'b1 ? clk_scan : hclk;
+
   // ==========================================================================
   // Run state and reporting
   // ==========================================================================
@@ -199,9 +208,12 @@ module cdcs_tb;
   // Expected sets
   // ==========================================================================
 
-  // The table above must agree with cases.txt, which lists each case as
-  // name, A in hex, N1 and T
-  task automatic check_case_list();
+  // The table above must agree with the case lists, which give each case as
+  // name, A in hex, N1 and T. cases.txt holds the sets of the case generator,
+  // saturation.txt a set whose commit rounding saturates.
+  bit case_listed [CASES];
+
+  task automatic read_case_list(string list);
     string  path;
     string  line;
     string  name;
@@ -210,16 +222,13 @@ module cdcs_tb;
     int     taper;
     int     file;
     int     found;
-    bit     listed [CASES];
 
-    path = {case_folder, "/cases.txt"};
+    path = {case_folder, "/", list};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail({"cannot read ", path});
       return;
     end
-    for (int i = 0; i < CASES; i++)
-      listed[i] = 1'b0;
     while (!$feof(file)) begin
       line  = "";
       found = $fgets(line, file);
@@ -230,16 +239,23 @@ module cdcs_tb;
         continue;
       for (int i = 0; i < CASES; i++)
         if (name == case_name[i]) begin
-          listed[i] = 1'b1;
+          case_listed[i] = 1'b1;
           if (disp[47:0] != case_disp[i] || flat != int'(case_flat[i]) || taper != int'(case_taper[i]))
             fail($sformatf("%s lists %s as A %012h N1 %0d T %0d, the bench uses A %012h N1 %0d T %0d",
                            path, name, disp[47:0], flat, taper, case_disp[i], case_flat[i], case_taper[i]));
         end
     end
     $fclose(file);
+  endtask
+
+  task automatic check_case_list();
     for (int i = 0; i < CASES; i++)
-      if (!listed[i])
-        fail({path, " does not list ", case_name[i]});
+      case_listed[i] = 1'b0;
+    read_case_list("cases.txt");
+    read_case_list("saturation.txt");
+    for (int i = 0; i < CASES; i++)
+      if (!case_listed[i])
+        fail({"no case list in ", case_folder, " names ", case_name[i]});
   endtask
 
   // Each set file must hold exactly 2,048 data lines
@@ -569,7 +585,7 @@ module cdcs_tb;
   // Outputs are judged once rst_dsp_n has been low for 16 clk_dsp edges.
   // After that, a beat may still transfer at the first edge of a reset, and
   // coef_valid and coef_last must be 0 from the second.
-  always @(posedge clk_dsp) begin : link_monitor
+  always @(posedge dsp_clock) begin : link_monitor
     logic         valid;
     logic         ready;
     logic         last;
@@ -760,7 +776,7 @@ module cdcs_tb;
           other_ready   = 1'b1;
         end
 
-        @(posedge hclk);
+        @(posedge bus_clock);
         ready          = hready;
         response_ready = hreadyout;
         response       = hresp;
@@ -868,7 +884,7 @@ module cdcs_tb;
       matched = 1'b0;
       for (int n = 0; n < poll_reads && !matched; n++) begin
         if (n > 0)
-          repeat (poll_gap) @(posedge hclk);
+          repeat (poll_gap) @(posedge bus_clock);
         read_status(poll_seen);
         matched = (poll_seen & poll_mask) === (poll_value & poll_mask);
       end
@@ -888,7 +904,7 @@ module cdcs_tb;
   endtask
 
   task automatic check_irq(logic expected, string what);
-    repeat (2) @(posedge hclk);
+    repeat (2) @(posedge bus_clock);
     if (irq !== expected)
       fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
   endtask
@@ -898,17 +914,17 @@ module cdcs_tb;
   // ==========================================================================
 
   task automatic hclk_cycles(int count);
-    repeat (count) @(posedge hclk);
+    repeat (count) @(posedge bus_clock);
   endtask
 
   task automatic dsp_cycles(int count);
-    repeat (count) @(posedge clk_dsp);
-    @(posedge hclk);
+    repeat (count) @(posedge dsp_clock);
+    @(posedge bus_clock);
   endtask
 
   task automatic wait_dsp_cycle(longint cycle);
     while (dsp_cycle < cycle)
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
   endtask
 
   // rst_dsp_n never changes within 20 ps of a rising clk_dsp edge. A change
@@ -954,7 +970,7 @@ module cdcs_tb;
     hresetn = 1'b0;
     hsel    = 1'b0;
     htrans  = HTRANS_IDLE;
-    repeat (cycles) @(posedge hclk);
+    repeat (cycles) @(posedge bus_clock);
     shadow_reset();
     if (!queued) begin
       access_pattern = access_pattern * 1103515245 + 12345;
@@ -975,9 +991,9 @@ module cdcs_tb;
         fail($sformatf("%s: no fade began within %0d clk_dsp cycles", what, limit));
         break;
       end
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
     end
-    @(posedge hclk);
+    @(posedge bus_clock);
   endtask
 
   task automatic wait_fades_done(int count, int limit, string what);
@@ -986,9 +1002,9 @@ module cdcs_tb;
         fail($sformatf("%s: the fade did not end within %0d clk_dsp cycles", what, limit));
         break;
       end
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
     end
-    @(posedge hclk);
+    @(posedge bus_clock);
   endtask
 
   task automatic wait_steps(int count, int limit, string what);
@@ -997,7 +1013,7 @@ module cdcs_tb;
         fail($sformatf("%s: step %0d did not end within %0d clk_dsp cycles", what, count, limit));
         break;
       end
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
     end
   endtask
 
@@ -1012,7 +1028,7 @@ module cdcs_tb;
         fail($sformatf("%s: beat %0d never came", what, beat_index));
         break;
       end
-      @(posedge clk_dsp);
+      @(posedge dsp_clock);
     end
   endtask
 
@@ -1100,10 +1116,8 @@ module cdcs_tb;
     hsize      = WORD;
     haddr      = 12'h0;
     hwdata     = 32'h0;
-    scan_mode  = 1'b0;
     scan_en    = 1'b0;
     scan_in    = 16'h0;
-    clk_scan   = 1'b0;
 
     // Both resets at their minimum lengths, from whatever state the design starts in
     rst_dsp_n = 1'b1;
@@ -1111,10 +1125,10 @@ module cdcs_tb;
     fork
       pulse_dsp_reset(dsp_reset_length);
     join_none
-    @(posedge hclk);
+    @(posedge bus_clock);
     bus_reset(AHB_RESET_CYCLES);
     wait (rst_dsp_n === 1'b1);
-    @(posedge hclk);
+    @(posedge bus_clock);
     settle_dsp_reset("power-on");
     expect_status(ALL, 32'h0, "after power-on");
     bus.delete();
@@ -1406,7 +1420,7 @@ module cdcs_tb;
     logic [31:0] status;
     real         done_at;
 
-    @(posedge hclk);
+    @(posedge bus_clock);
     done_at = $realtime + 8 * HCLK_PERIOD;
     fork
       delayed_dsp_reset(done_at + offset - $realtime, dsp_reset_length);
@@ -1417,7 +1431,7 @@ module cdcs_tb;
       fail("the START write did not complete on the planned edge");
     wait (rst_dsp_n === 1'b0);
     wait (rst_dsp_n === 1'b1);
-    @(posedge hclk);
+    @(posedge bus_clock);
     settle_dsp_reset($sformatf("reset %0.2f ns after START", offset));
     read_status(status);
     if ((status & ~(ABORTED | REFUSED_RESET)) !== 32'h0)
@@ -1456,7 +1470,7 @@ module cdcs_tb;
     dsp_cycles(5000);
     expect_status(ALL, BUSY | SYNTH, "in mid-update");
     pulse_dsp_reset(dsp_reset_length);
-    @(posedge hclk);
+    @(posedge bus_clock);
     bus.delete();
     push_write(WIN_FLAT, 32'h0000_0555);
     push_read(WIN_FLAT);
@@ -1475,7 +1489,7 @@ module cdcs_tb;
       request_update(MOST_NEGATIVE);
       wait_dsp_cycle(start_cycle + reference_cycles + end_offsets[i]);
       pulse_dsp_reset(dsp_reset_length);
-      @(posedge hclk);
+      @(posedge bus_clock);
       settle_dsp_reset("after a reset at the end of an update");
       read_status(status);
       if (status !== DONE && status !== ABORTED)
@@ -1496,7 +1510,7 @@ module cdcs_tb;
     request_update(LARGEST);
     wait_beat(steps_done + 4, 60, UPDATE_LIMIT + 4000, "mid-fade");
     pulse_dsp_reset(dsp_reset_length);
-    @(posedge hclk);
+    @(posedge bus_clock);
     settle_dsp_reset("after a reset in mid-fade");
     expect_status(ALL & ~DONE, 32'h0, "after a reset in mid-fade");
     clear_flags(DONE);
@@ -1524,7 +1538,7 @@ module cdcs_tb;
     request_update(MOST_NEGATIVE);
     wait_status(COMMIT_WAIT, COMMIT_WAIT, 400, 16, "COMMIT_WAIT");
     pulse_dsp_reset(dsp_reset_length);
-    @(posedge hclk);
+    @(posedge bus_clock);
     settle_dsp_reset("after a reset in a commit wait");
     expect_status(ALL, ABORTED, "after a reset in a commit wait");
     clear_flags(ABORTED);
@@ -1606,7 +1620,7 @@ module cdcs_tb;
     for (int offset = -12; offset <= 8; offset += 5) begin
       request_update(MOST_NEGATIVE);
       wait_dsp_cycle(start_cycle + reference_cycles + offset);
-      @(posedge hclk);
+      @(posedge bus_clock);
       bus_reset(AHB_RESET_CYCLES);
       wait_status(BUSY, 32'h0, 10, 0, "BUSY after hresetn at the end of an update");
       expect_status(FLAGS & ~DONE, 32'h0, "after hresetn at the end of an update");
@@ -1618,7 +1632,7 @@ module cdcs_tb;
     // hresetn in mid-fade: the fade carries on
     request_update(SMALL_NEGATIVE);
     wait_beat(steps_done + 3, 50, UPDATE_LIMIT + 4000, "mid-fade");
-    @(posedge hclk);
+    @(posedge bus_clock);
     bus_reset(AHB_RESET_CYCLES);
     expect_status(ALL & ~SYNTH, FADING | SET_VALID, "after hresetn in mid-fade");
     wait_fades_done(fades_done + 1, FADE_LIMIT, "fade after hresetn");
@@ -1629,7 +1643,7 @@ module cdcs_tb;
     push_case(ZERO);
     push_write(CTRL, START);
     push_read(DISP_LO);
-    @(posedge hclk);
+    @(posedge bus_clock);
     bus_reset(AHB_RESET_CYCLES, 1);
     begin
       request_t request;
@@ -1653,13 +1667,13 @@ module cdcs_tb;
   // hresetn falls at the next hclk edge, and rst_dsp_n offset ns later;
   // both stay low for their minimum lengths.
   task automatic reset_both(real offset);
-    @(posedge hclk);
+    @(posedge bus_clock);
     if (offset < 0.0) begin
       #(HCLK_PERIOD + offset);
       fork
         pulse_dsp_reset(dsp_reset_length);
       join_none
-      @(posedge hclk);
+      @(posedge bus_clock);
     end else begin
       fork
         delayed_dsp_reset(offset, dsp_reset_length);
@@ -1667,7 +1681,7 @@ module cdcs_tb;
     end
     bus_reset(AHB_RESET_CYCLES);
     wait (rst_dsp_n === 1'b1);
-    @(posedge hclk);
+    @(posedge bus_clock);
     settle_dsp_reset($sformatf("both resets, offset %0.2f ns", offset));
     expect_status(ALL, 32'h0, $sformatf("both resets, offset %0.2f ns", offset));
   endtask
@@ -1702,7 +1716,7 @@ module cdcs_tb;
     full_update(TYPICAL);
     request_update(MOST_NEGATIVE);
     wait_beat(steps_done + 2, 40, UPDATE_LIMIT + 4000, "mid-fade");
-    @(posedge hclk);
+    @(posedge bus_clock);
     reset_both(offsets[6]);
     expect_quiet(3, "after both resets in mid-fade");
     full_update(ZERO);
@@ -1867,6 +1881,40 @@ module cdcs_tb;
     full_update(SMALL_NEGATIVE);
     full_update(ZERO);
     full_update(MID_POSITIVE);
+    full_update(SATURATING);
+  endtask
+
+  // ==========================================================================
+  // Run: capture mode from clk_scan
+  // ==========================================================================
+
+  // clk_dsp and hclk are held high for the whole run, because a clock root
+  // that still passed its functional clock would then be stuck high and
+  // stop its domain.
+  task automatic run_scan_clock();
+    logic [31:0] patterns [3];
+
+    // Register writes and read-back
+    patterns = '{32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0000_0000};
+    foreach (patterns[p]) begin
+      bus.delete();
+      push_write(CTRL, patterns[p] & ~START);
+      push_write(DISP_LO, patterns[p]);
+      push_write(DISP_HI, ~patterns[p]);
+      push_write(WIN_FLAT, patterns[p]);
+      push_write(WIN_TAPER, ~patterns[p]);
+      for (logic [11:0] address = CTRL; address <= ID; address += 4)
+        push_read(address);
+      run_bus();
+    end
+    expect_status(ALL, 32'h0, "after the register writes");
+
+    // Update with the step 16 fade
+    full_update(TYPICAL);
+    if (fades_done != 1 || steps_done != 1)
+      fail($sformatf("capture mode made %0d fades and %0d steps, expected 1 and 1", fades_done, steps_done));
+    if (hclk !== 1'b1 || clk_dsp !== 1'b1)
+      fail("clk_dsp or hclk moved during the run");
   endtask
 
   // ==========================================================================
@@ -1934,6 +1982,8 @@ module cdcs_tb;
     eq_block_start   = 1'b0;
     hclk             = 1'b0;
     clk_dsp          = 1'b0;
+    clk_scan         = 1'b0;
+    scan_mode        = 1'b0;
     shadow_reset();
 
     if (!$value$plusargs("test=%s", test))
@@ -1942,6 +1992,8 @@ module cdcs_tb;
       case_folder = "tests/cases";
     if (!$value$plusargs("period_ns=%f", dsp_period) || dsp_period <= 0.0)
       dsp_period = 0.709;
+    if (test == "scan_clock")
+      dsp_period = SCAN_PERIOD;
     dsp_period_ps    = longint'(dsp_period * 1000.0);
     dsp_period       = dsp_period_ps / 1000.0;
     dsp_reset_length = DSP_RESET_NS > 17.5 * dsp_period ? DSP_RESET_NS : 17.5 * dsp_period;
@@ -1952,7 +2004,22 @@ module cdcs_tb;
       load_case(i);
 
     // Clocks: clk_dsp from +period_ns, hclk at 400 MHz, unrelated phases
-    fork
+    if (test == "scan_clock") begin
+      scan_mode = 1'b1;
+      hclk      = 1'b1;
+      clk_dsp   = 1'b1;
+      fork
+        begin
+          #(DSP_PHASE_PS * 1ps);
+          forever begin
+            clk_scan = 1'b1;
+            #((dsp_period_ps / 2) * 1ps);
+            clk_scan = 1'b0;
+            #((dsp_period_ps - dsp_period_ps / 2) * 1ps);
+          end
+        end
+      join_none
+    end else fork
       forever begin
         #(HCLK_PERIOD / 2.0) hclk = 1'b1;
         #(HCLK_PERIOD / 2.0) hclk = 1'b0;
@@ -1978,6 +2045,7 @@ module cdcs_tb;
       "fade_start": watchdog = 150_000.0;
       "strobes":    watchdog = 80_000.0;
       "extremes":   watchdog = 100_000.0;
+      "scan_clock": watchdog = 250_000.0;
       default:      watchdog = 1_000.0;
     endcase
     fork
@@ -2001,6 +2069,7 @@ module cdcs_tb;
       "fade_start": run_fade_start();
       "strobes":    run_strobes();
       "extremes":   run_extremes();
+      "scan_clock": run_scan_clock();
       default:      fail({"unknown test ", test});
     endcase
 
@@ -2019,7 +2088,7 @@ module cdcs_tb;
     reset_fall_time = $realtime;
 
   // hresetn: outputs at their reset values from the second edge on
-  always @(posedge hclk) begin : bus_monitor
+  always @(posedge bus_clock) begin : bus_monitor
     if (hresetn !== 1'b1) begin
       ahb_low_edges++;
       if (ahb_low_edges >= 2) begin
