@@ -8,3 +8,4 @@ LAYOUT         = laypnr -exit
 VIEWER         = openroad -exit
 SIGNOFF        = signoff
 RESIZE         = convert
+SIMULATOR      = poppy
