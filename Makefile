@@ -261,7 +261,7 @@ FOURSTATE_SOURCES = $(FOURSTATE_RTL)/cdcs_pkg.sv \
 
 fourstate:
 	@mkdir -p $(FOURSTATE_OUT)
-	@if $(SIMULATOR) sim --timescale 1ps/1ps --top fourstate_tb --seed 1 --threads 4 --build-threads 4 \
+	@if $(call simulate,fourstate_tb) \
 	        $(FOURSTATE_SOURCES) > $(FOURSTATE_OUT)/sim.log 2>&1 && \
 	    grep -q '^FOURSTATE PASS' $(FOURSTATE_OUT)/sim.log; then \
 	    echo "fourstate PASS"; \
@@ -298,7 +298,7 @@ scan-sim: $(SCAN_OUT)/cells.v
 	SCAN_SIM_DB=$(SCAN_DB) SCAN_SIM_NETLIST=$(SCAN_OUT)/cdcs_placed.v \
 	    $(LAYOUT) flow/scan_sim_netlist.tcl > $(SCAN_OUT)/netlist.log 2>&1 || \
 	    { tail -5 $(SCAN_OUT)/netlist.log; echo "scan-sim FAIL, no netlist"; exit 1; }
-	@if $(SIMULATOR) sim --timescale 1ps/1ps -nospecify --top scan_shift_tb --seed 1 --threads 4 --build-threads 4 \
+	@if $(call simulate_gates,scan_shift_tb) \
 	        $(SCAN_OUT)/cells.v tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
 	        $(SCAN_OUT)/cdcs_placed.v tests/scan_shift_tb.sv +chains=$(SCAN_CHAINS) > $(SCAN_OUT)/sim.log 2>&1 && \
 	    grep -q '^SCAN SHIFT PASS' $(SCAN_OUT)/sim.log; then \
