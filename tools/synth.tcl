@@ -47,7 +47,9 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # ------------------------------------------------------------------------------
 # Build and write
 # ------------------------------------------------------------------------------
-synthesize
+# Inner stages guide the equivalence check and leave the netlist unchanged.
+set stages [expr {[info exists env(SYNTH_STAGES)] ? [list -stages $env(SYNTH_STAGES)] : {}}]
+synthesize {*}$stages
 report_results                  > $reports/results.rpt
 report_cell_usage -flat         > $reports/cells.rpt
 report_design_area              > $reports/area.rpt
