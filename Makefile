@@ -221,13 +221,23 @@ layout-checks-fail: $(ROUTE)/final.gds
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
-ci: model-test function all check-floorplan-fails early
+ci: model-test function all check-floorplan-fails early fourstate scan-sim \
+    finish layout-checks layout-checks-fail layout-signoff routed-eqcheck eqcheck-fails
 
 model-test:
 	python3 -m pytest -q model
 
 function:
 	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# Negative slack, a router violation, an illegal macro, an unconnected supply
+# or an unrouted net fails here unless signoff/pending lists it.
+.PHONY: layout-signoff routed-eqcheck
+layout-signoff: finish
+	$(SIGNOFF) run signoff/cdcs.toml --only size,structure,placement,macros,grid,routing,constrained,sdc,slack,electrical --out build/signoff/layout
+
+routed-eqcheck: finish
+	$(MAKE) eqcheck EQ_DB=$(ROUTE)/7_final.odb
 
 # ------------------------------------------------------------------------------
 # Equivalence with the RTL

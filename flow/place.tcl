@@ -7,7 +7,7 @@ read_db $build_dir/2_scan.odb
 source $flow_dir/load.tcl
 
 # Port buffers
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 
 global_placement \
     -timing_driven \

@@ -151,6 +151,26 @@ foreach chain [cut_chains [dict get $flops hclk] $scan_chains_hclk] {
 # Stitching
 # ------------------------------------------------------------------------------
 # scan_out stands tied low in the netlist until now: its tie cells go.
+# Synthesis may have put an output buffer between the tie and the port, so
+# the constant's drivers are removed back to the tie.
+proc remove_constant_driver {net} {
+    if {[llength [$net getBTerms]]} return
+    set inputs {}
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} return
+    }
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_constant_driver $input
+    }
+}
 set list_file [open $build_dir/scan_chains.txt w]
 puts $list_file "# Scan chains of $design, written by flow/scan_stitch.tcl."
 puts $list_file "# Each flop's QN feeds the next flop's SI, so every stage inverts."
@@ -178,13 +198,7 @@ foreach entry $chains {
     set old_net  [$scan_out getNet]
     $scan_out disconnect
     if {$old_net ne "NULL"} {
-        foreach term [$old_net getITerms] {
-            set tie [$term getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} { odb::dbInst_destroy $tie }
-        }
-        if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} {
-            odb::dbNet_destroy $old_net
-        }
+        remove_constant_driver $old_net
     }
     $scan_out connect $previous
 
@@ -204,6 +218,7 @@ close $list_file
 # group, and the groups on buffers above them, up to the port.
 set scan_en  [$block findNet scan_en]
 set buffer   [$db findMaster $scan_en_buffer]
+set trunk    [$db findMaster $scan_en_trunk]
 set loads    [lmap term [$scan_en getITerms] { if {[$term isInputSignal]} { set term } else continue }]
 $scan_en setDoNotTouch 0
 
@@ -231,7 +246,7 @@ while {[llength $loads] > $scan_en_fanout} {
     foreach group [group_by_place $loads $scan_en_fanout] {
         set name  "scan_en_tree_${level}_$number"
         set net   [odb::dbNet_create $block "${name}_net"]
-        set inst  [odb::dbInst_create $block $buffer $name]
+        set inst  [odb::dbInst_create $block [expr {$level == 1 ? $buffer : $trunk}] $name]
         set x 0
         set y 0
         foreach term $group {

@@ -91,6 +91,10 @@ set scan_keep           {u_reset_sync.*}
 set scan_en_fanout      24
 set scan_en_buffer      BUFx4_ASAP7_75t_L
 
+# Upper levels of the scan-enable tree drive buffers spread over the die,
+# so they are stronger to keep the slew under 320 ps at SS.
+set scan_en_trunk       BUFx12f_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

@@ -69,3 +69,12 @@ reason = "acknowledge, status levels and clk_dsp reset state into hclk, each thr
 scheme = "qualified"
 from   = ["u_ahb_regs.request_disp", "u_ahb_regs.request_flat", "u_ahb_regs.request_taper"]
 reason = "snapshot held stable while the request is high, captured on the synchronized request edge"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "AHB-Lite: the subordinate treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] is read"
