@@ -2,7 +2,7 @@
 # cdcs.toml  Sign-off configuration of the flat block cdcs
 # ------------------------------------------------------------------------------
 
-include = "signoff/cdcs.limits.toml"
+include = ["signoff/cdcs.limits.toml", "signoff/cdcs_sources.toml"]
 design  = "design.json"
 
 [files]
