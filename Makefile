@@ -5,6 +5,7 @@
 include tools/tools.mk
 
 BUILD    := build/flow
+ROUTE    := build/route
 STAMPS   := $(BUILD)/stamps
 LANES    ?= 4
 THREADS  := 8
@@ -14,7 +15,7 @@ RTL      := rtl/cdcs_pkg.sv $(filter-out rtl/cdcs_pkg.sv,$(sort $(wildcard rtl/*
 SETTINGS := flow/settings.tcl flow/setup.tcl flow/load.tcl
 SDC      := constraints/cdcs_func.sdc constraints/cdcs_shift.sdc
 
-.PHONY: all synth floorplan scan place stitch detail report ir-drop early \
+.PHONY: picture-routed all synth floorplan scan place stitch detail report ir-drop early \
         check-floorplan check-floorplan-fails picture sizing clean FORCE
 
 all: report check-floorplan
@@ -108,6 +109,14 @@ doc/images/placed.png: $(BUILD)/5_place.odb flow/picture.tcl
 	        PICTURE_WIDTH=1600 $(VIEWER) flow/picture.tcl)
 	$(RESIZE) $(BUILD)/placed_full.png -resize 480x -colors 32 $@
 
+picture-routed: doc/images/routed.png
+doc/images/routed.png: $(ROUTE)/final.gds flow/picture.tcl
+	@mkdir -p doc/images
+	$(call run_stage,picture_routed,routed layout,\
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ROUTE)/final.def PICTURE_PNG=$(BUILD)/routed_full.png \
+	        PICTURE_WIDTH=1600 $(VIEWER) flow/picture.tcl)
+	$(RESIZE) $(BUILD)/routed_full.png -resize 480x -colors 32 $@
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -156,7 +165,6 @@ clean:
 # ------------------------------------------------------------------------------
 # Clock tree, routing and finishing
 # ------------------------------------------------------------------------------
-ROUTE        := build/route
 ROUTE_SETUP  := $(SETTINGS) flow/route_setup.tcl tools/layout_hooks.tcl $(SDC)
 
 INPUTS_cts       = $(BUILD)/5_place.odb flow/cts.tcl $(ROUTE_SETUP)
@@ -229,6 +237,14 @@ model-test:
 
 function:
 	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+
+# The whole sign-off run, then the project's own checks; the run's verdict
+# decides the exit status once every check has run.
+.PHONY: signoff
+signoff: finish
+	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
+	$(MAKE) check-floorplan layout-checks fourstate scan-sim routed-eqcheck || status=1; \
+	exit $$status
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply
 # or an unrouted net fails here unless signoff/pending lists it.
