@@ -59,7 +59,7 @@ them at the bus port registers.
 
 The table gives the values measured on the routed and extracted layout by
 ``make skew-report`` (``flow/skew_report.tcl``), at SS and FF. They come from
-route 01 in the runs records.
+route 02 in the runs records (sign-off 02's layout).
 
 .. list-table::
    :header-rows: 1
@@ -70,42 +70,42 @@ route 01 in the runs records.
      - FF
      - Limit
    * - clk_dsp mean register arrival
-     - 291.3 ps
-     - 200.5 ps
+     - 316.3 ps
+     - 217.3 ps
      -
    * - clk_dsp insertion delay (latest register)
-     - 303.7 ps
-     - 211.1 ps
+     - 333.8 ps
+     - 233.7 ps
      - 380 ps
    * - clk_dsp skew among registers
-     - 22.5 ps
-     - 18.7 ps
+     - 35.0 ps
+     - 29.0 ps
      - 60 ps
    * - Macro offsets, 24 macros
-     - -54.8 to -48.6 ps
-     - -47.7 to -41.2 ps
+     - -60.7 to -54.3 ps
+     - -48.2 to -43.8 ps
      - -60 +- 15 (SS), -35 +- 15 (FF)
    * - clk_dsp port registers, worst of 518
-     - +4.8 ps
-     - +5.5 ps
+     - -8.0 ps
+     - -11.3 ps
      - 0 +- 15
    * - hclk port registers, worst of 166
+     - -2.3 ps
      - -1.3 ps
-     - -2.0 ps
      - 0 +- 15
    * - hclk skew
-     - 2.1 ps
-     - 2.9 ps
+     - 3.0 ps
+     - 1.8 ps
      -
 
-Every offset is within its tolerance. The macro offset at SS lands about
-8 ps short of the plan's -60 ps, inside the 15 ps tolerance.
+Every offset is within its tolerance. At FF the macros arrive 9 to 13 ps
+earlier than the plan's -35 ps, inside the 15 ps tolerance.
 
 3. Hold Buffers
 ===============
 
 Hold buffers carry the instance names hold<N>, so ``make hold-area``
-(``flow/hold_area.tcl``) can count them. Route 01 has 1,454 hold buffers with
-117.7 um2, 0.73% of 16,204 um2 of standard cells (fill, taps and macros
+(``flow/hold_area.tcl``) can count them. Route 02 has 1,645 hold buffers with
+134.9 um2, 0.83% of 16,303.5 um2 of standard cells (fill, taps and macros
 excluded), against the budget of 7%. The plan had budgeted one buffer for
 each macro input, about 1.6%.

@@ -6,3 +6,4 @@ place_04,7523d8a,4,placed,17.6,0.0,5108.8,18.8,0,not routed,15836,103384,place_0
 place_05,7523d8a,4,placed,15.1,0.0,5117.5,18.1,0,not routed,15832,103250,place_05_bank_grid.rst
 place_06,7523d8a,4,placed,15.8,0.0,5063.9,24.2,0,not routed,15839,103631,route_01.rst
 route_01,7523d8a,4,routed,3.4,0.0,5471.3,6.0,0 (71 edges over reserve),0,16204,105624,route_01.rst
+route_02,7523d8a,4,routed,22.0,0.0,5452.6,6.8,0 (67 edges over reserve),0,16304,106334,signoff_02.rst

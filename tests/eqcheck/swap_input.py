@@ -1,24 +1,36 @@
 # ------------------------------------------------------------------------------
 # swap_input.py  Netlist with one gate's inputs swapped
 # ------------------------------------------------------------------------------
-"""Swap the first and last inputs of the gate that drives hrdata[0], such as
-A1 and C of an AO221. The equivalence check must reject the result."""
+"""Swap the first and last inputs of the gate that drives hrdata[0], looking
+through the port's buffers, such as A1 and C of an AO221. The equivalence
+check must reject the result."""
 
 import re
 import sys
 
 PORT = "hrdata[0]"
-INSTANCE = re.compile(r"(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*?\.Y\(\s*" + re.escape(PORT) + r"\s*\))\s*\);")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()]*?)\s*\)")
+
+
+def driver(net):
+    pattern = re.compile(r"(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*?\.Y\(\s*" + re.escape(net) + r"\s*\))\s*\);")
+    return pattern.search(text)
+
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
 
-match = INSTANCE.search(text)
-if match is None:
-    sys.exit(f"swap_input: no gate drives {PORT}")
-cell, name, pins = match.groups()
-inputs = [pin for pin in PIN.finditer(pins) if pin.group(1) != "Y"]
+# Output buffers and inverters stand between the port and its logic
+net = PORT
+for _ in range(8):
+    match = driver(net)
+    if match is None:
+        sys.exit(f"swap_input: no gate drives {net}")
+    cell, name, pins = match.groups()
+    inputs = [pin for pin in PIN.finditer(pins) if pin.group(1) != "Y"]
+    if len(inputs) != 1:
+        break
+    net = inputs[0].group(2).strip()
 if len(inputs) < 3 or not cell.startswith(("AO", "OA")):
     sys.exit(f"swap_input: {name} ({cell}) has no pair of unlike inputs")
 first, last = inputs[0], inputs[-1]

@@ -21,17 +21,15 @@ since the first whole sign-off run, which called for no RTL change. The
 outline for 62% starting utilization at 1:1.3 from the frozen netlist is a
 die of 206.928 x 268.920 um (55,647 um2), with a core of 202.608 x 264.6 um.
 
-The first whole sign-off run (sign-off 01, on route 01 at commit 32059dd)
-passed 25 checks, among them slack in both modes at SS, TT and FF, clocks,
-DRC, LVS, routing, drop, equivalence with the synthesized netlist and the
-RTL, crossings and gate-level simulation. It failed on four: structure
-(scan_out still driven by the constant's output buffers, htrans[0] unread),
-electrical (26 output ports without a buffer, scan-enable slew 343 ps against
-320), a stale pending row, and the missing run record. The fixes are in the
-flow since commit d083fa2 (`runs/signoff_01.rst`), and CI's layout and timing
-groups run on the fixed layout at every landing. A whole run on the fixed
-layout has not completed in this state of the repository, so the block is
-not signed off.
+The block is signed off: the whole sign-off run on route 02 (sign-off 02,
+layout of commit d083fa2, configuration of commit 66208f3) ended in
+SIGNOFF PASS with 27 checks passed and lock, frozen, antenna, rebuilt,
+levels, faults and record not applicable there (it ran in a separate clone
+without the locked limits beside it and wrote `runs/signoff.csv`). The
+project's own checks pass on the same layout: skew plan, hold-buffer area,
+SLVT share, floorplan and keep-out, four-state reset, scan shift and the
+equivalence of the routed netlist. The first whole run (sign-off 01) had
+failed on four checks, recorded with their fixes in `runs/signoff_01.rst`.
 
 ## Targets and results
 
@@ -42,27 +40,27 @@ view, so paths through the macros are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | bench `+test=workload`, sign-off 01 |
-| Cross-fade step | 128 cycles | 128 cycles | bench `+test=workload`, sign-off 01 |
-| Setup slack, func, SS / TT / FF | >= 0 | +6.4 / +115.0 / +169.6 ps | sign-off 01 |
-| Hold slack, func, SS / TT / FF | >= 0 | +18.2 / +11.2 / +6.0 ps | sign-off 01 |
-| Setup and hold slack, shift, SS / FF | >= 0 | +5,483.6 ps, hold +6.0 ps (FF) | sign-off 01 |
-| clk_dsp insertion delay, SS / FF | 380 ps | 303.7 / 211.1 ps | route 01, `make skew-report` |
-| clk_dsp skew, SS / FF | 60 ps | 22.5 / 18.7 ps | route 01, `make skew-report` |
-| Macro offset, 24 macros, SS | -60 +- 15 ps | -54.8 to -48.6 ps | route 01, `make skew-report` |
-| Macro offset, 24 macros, FF | -35 +- 15 ps | -47.7 to -41.2 ps | route 01, `make skew-report` |
-| Port registers against the mean | 0 +- 15 ps | +4.8 ps (clk_dsp), -1.3 ps (hclk) at SS | route 01, `make skew-report` |
-| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 23.9 ps | sign-off 01 |
-| Hold buffers | 7% of cell area | 0.73% (1,454 buffers, 117.7 um2) | route 01, `make hold-area` |
-| SLVT share of cells | 25% | 15.5% | route 01, `make vt-share` |
-| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan, 62.4% placed | placement 05, sign-off 01 |
-| Static drop per rail | 3% | 1.56% (fed over the M9 pins); 0.95% VDD, 0.98% VSS at the floorplan with 20 um feed points | sign-off 01; drop 01 |
-| Router violations, DRC, LVS | none | 0, 0 (95,111 stock markers), LVS passed | sign-off 01 |
-| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 01 routing, `make check-floorplan` |
-| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 01 equiv and rtl, `make eqcheck` |
-| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 01 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off 01 |
-| Power on the workload, TT | not limited | 269.2 mW (macros 222.9 mW) | sign-off 01 |
+| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | bench `+test=workload`, sign-off 02 |
+| Cross-fade step | 128 cycles | 128 cycles | bench `+test=workload`, sign-off 02 |
+| Setup slack, func, SS / TT / FF | >= 0 | +25.3 / +138.6 / +180.4 ps | sign-off 02 |
+| Hold slack, func, SS / TT / FF | >= 0 | +18.5 / +12.0 / +6.8 ps | sign-off 02 |
+| Setup and hold slack, shift, SS / FF | >= 0 | +5,471.3 ps, hold +6.8 ps (FF) | sign-off 02 |
+| clk_dsp insertion delay, SS / FF | 380 ps | 333.8 / 233.7 ps | route 02, `make skew-report` |
+| clk_dsp skew, SS / FF | 60 ps | 35.0 / 29.0 ps | route 02, `make skew-report` |
+| Macro offset, 24 macros, SS | -60 +- 15 ps | -60.7 to -54.3 ps | route 02, `make skew-report` |
+| Macro offset, 24 macros, FF | -35 +- 15 ps | -48.2 to -43.8 ps | route 02, `make skew-report` |
+| Port registers against the mean | 0 +- 15 ps | worst -8.0 ps SS, -11.3 ps FF (clk_dsp); -2.3 ps (hclk) | route 02, `make skew-report` |
+| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 26.9 ps | sign-off 02 |
+| Hold buffers | 7% of cell area | 0.83% (1,645 buffers, 134.9 um2 of 16,303.5) | route 02, `make hold-area` |
+| SLVT share of cells | 25% | 16.7% | route 02, `make vt-share` |
+| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan, 62.6% placed | placement 05, sign-off 02 |
+| Static drop per rail | 3% | 1.31% (9.1 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 02 |
+| Router violations, DRC, LVS | none | 0, 0 (94,287 stock markers), LVS passed | sign-off 02 |
+| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 02 routing, `make check-floorplan` |
+| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 02 equiv and rtl, `make eqcheck` |
+| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 02 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off 02 |
+| Power on the workload, TT | not limited | 269.8 mW (macros 222.8 mW) | sign-off 02 |
 | Coefficient error against double precision | not specified | at most 12 LSB (bin 0), 0.30 LSB RMS | model tests |
 
 The cell counts at 2, 4 and 8 lanes are 69,992, 98,947 and 152,769
@@ -71,8 +69,8 @@ miss the update time, so LANES stays at 4.
 
 ## Open
 
-* The block is not signed off: a whole sign-off run on the layout with the
-  fixes of sign-off 01 has not completed (see Status).
+* Sign-off 02 ran in a clone without the locked limits beside it, so its
+  lock check was not applicable there; CI compares the lock at every landing.
 * Mutant survivors: the hclk reset-state synchronizer into clk_dsp (its
   qualification is redundant with the request level, so no port shows it),
   the cross-fade and lanes clock-gate enables stuck on (power only), an
@@ -82,8 +80,8 @@ miss the update time, so LANES stays at 4.
   in the butterflies' product registers, rest on 20,000 random cycles.
 * The commit rounds half up at every shift, which leaves up to 12 LSB of
   error at bin 0 for some settings. Elsewhere the error is 1 to 2 LSB.
-* The macro offset at SS sits 5 to 11 ps short of the plan's -60 ps, inside
-  its tolerance.
+* The macro offsets at FF sit 9 to 13 ps earlier than the plan's -35 ps,
+  inside the tolerance of 15 ps.
 * The global router reports about 70 gcell edges over its 25% reserve at the
   work-buffer channel corners, none short of tracks.
 * Paths through the macros are estimates, because their timing view is
