@@ -23,6 +23,7 @@ SETTINGS = [
     ("small_negative", 0xFFFFFFF00000, 1024,    0),
     ("mid_positive",   0x000640000000,  448,  256),
     ("mid_negative",   0xFFFD80000000,  320,  384),
+    ("delay_quarter",  0x000400000000,  300,  100),
 ]
 
 DUMPED = ("zero", "typical")
