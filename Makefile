@@ -229,7 +229,7 @@ layout-checks-fail: $(ROUTE)/final.gds
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
-ci: model-test function all check-floorplan-fails early fourstate scan-sim \
+ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish layout-checks layout-checks-fail layout-signoff routed-eqcheck eqcheck-fails
 
 model-test:
@@ -294,6 +294,37 @@ fourstate:
 	else \
 	    grep -m 20 'ERROR\|FOURSTATE' $(FOURSTATE_OUT)/sim.log; \
 	    echo "fourstate FAIL, log in $(FOURSTATE_OUT)/sim.log"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Reset synchronizer alignment
+# ------------------------------------------------------------------------------
+# reset-sync-fails runs the same test on a synchronizer whose reset asserts
+# between clock edges, and passes only when the test rejects it.
+RESET_SYNC_OUT := build/verif/reset_sync
+
+.PHONY: reset-sync reset-sync-fails
+
+reset-sync:
+	@mkdir -p $(RESET_SYNC_OUT)
+	@if $(call simulate,reset_sync_tb) rtl/cdcs_reset_sync.sv tests/reset_sync_tb.sv \
+	        > $(RESET_SYNC_OUT)/sim.log 2>&1 && \
+	    grep -q '^RESET_SYNC PASS' $(RESET_SYNC_OUT)/sim.log; then \
+	    echo "reset-sync PASS"; \
+	else \
+	    grep -m 20 'ERROR\|RESET_SYNC' $(RESET_SYNC_OUT)/sim.log; \
+	    echo "reset-sync FAIL, log in $(RESET_SYNC_OUT)/sim.log"; exit 1; \
+	fi
+
+reset-sync-fails:
+	@mkdir -p $(RESET_SYNC_OUT)
+	@$(call simulate,reset_sync_tb) tests/cases/reset_sync_unaligned.sv tests/reset_sync_tb.sv \
+	    > $(RESET_SYNC_OUT)/bad.log 2>&1; \
+	if grep -q '^RESET_SYNC FAIL' $(RESET_SYNC_OUT)/bad.log && \
+	   grep -q 'changed to 1 .* after the last clk_dsp edge' $(RESET_SYNC_OUT)/bad.log; then \
+	    echo "reset-sync-fails PASS (the unaligned synchronizer is rejected)"; \
+	else \
+	    echo "reset-sync-fails FAIL, log in $(RESET_SYNC_OUT)/bad.log"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------

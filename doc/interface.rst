@@ -561,7 +561,7 @@ section 7.2. The outputs during reset are listed below.
    * - hrdata
      - not defined
    * - coef_valid, coef_last
-     - 0 from the second clk_dsp edge after rst_dsp_n falls until a fade
+     - 0 from the fourth clk_dsp edge after rst_dsp_n falls until a fade
        starts after the release
    * - coef_data
      - not defined while coef_valid is 0
@@ -575,14 +575,14 @@ strobe are ignored while the clk_dsp domain is in reset.
 
 A clk_dsp reset alone has the effects below.
 
-* A running update or commit wait is aborted, and so is a fade. A beat that
-  transfers at the first edge after rst_dsp_n falls is the last one, and the
-  cut step has no coef_last. The equalizer store may then hold part of a
+* A running update or commit wait is aborted, and so is a fade. Beats can
+  still transfer at the first three edges after rst_dsp_n falls, and none
+  transfers later. A step cut short has no coef_last. The equalizer store may then hold part of a
   step, and the next update overwrites all of it with step 16.
 * SET_VALID becomes 0, and the bank roles return to X committed. The bank
   contents stay.
-* DSP_RESET reads 1 within four hclk cycles after rst_dsp_n falls, and 0
-  within four hclk cycles after it rises.
+* DSP_RESET reads 1 within five hclk cycles after rst_dsp_n falls, and 0
+  within five hclk cycles after it rises.
 * If req is 1 when the hclk side sees DSP_RESET, ABORTED is set. If the
   acknowledge of the update reaches the hclk side first, DONE is set instead.
   Exactly one of them is set for an update that was in flight.
@@ -644,7 +644,7 @@ outcome is correct.
      - refused, REFUSED_BUSY
    * - START while the clk_dsp domain is in reset
      - refused, REFUSED_RESET
-   * - START within four hclk cycles after rst_dsp_n falls
+   * - START within five hclk cycles after rst_dsp_n falls
      - The order is free. The START is refused with REFUSED_RESET, or
        accepted and then ABORTED.
    * - START while BUSY and DSP_RESET are both 1

@@ -741,11 +741,16 @@ Each domain has its own reset, used by the registers as a synchronous input,
 because no ASAP7 scan flop has an asynchronous clear. hresetn is released
 synchronously to hclk by the system, as AMBA requires, so the hclk domain uses
 it directly and leaves reset on the same edge as the bus manager. rst_dsp_n
-is asynchronous. It passes through cdcs_reset_sync, two flops that clear
-asynchronously, stay out of the scan chains and release after two clk_dsp
-edges. The synchronized reset is ORed into every clock gate's enable, so gated
-units see it. Each domain's reset state crosses to the other through a
-synchronizer.
+is asynchronous. It enters cdcs_reset_sync, in which two flops clear
+asynchronously and release after two clk_dsp edges. Their output therefore
+falls between clock edges, and two plain flops follow them. Without those, the
+assertion would reach synchronous reset inputs and clock-gate enables at an
+arbitrary time, so a register could take part of a reset, or go metastable, at
+the edge where it loads a beat. The synchronized reset asserts at the second or
+third clk_dsp edge after rst_dsp_n falls and releases at the fourth or fifth
+edge after it rises, the later one when the change of rst_dsp_n meets an edge. All four flops stay out of the scan chains. The synchronized reset is
+ORed into every clock gate's enable, so gated units see it. Each domain's reset
+state crosses to the other through a synchronizer.
 
 7.2 Minimum lengths
 -------------------
@@ -766,14 +771,16 @@ The minimum length of each reset is listed below.
      - 4 hclk cycles
      - 4 hclk edges
 
-In clk_dsp the synchronized reset asserts at once. Every clock-gate latch then
-opens within one edge, one gated edge loads the reset values, and the release
-takes two edges, so four edges suffice. Sixteen edges (11.3 ns) are
-required, which leaves margin for the distribution of the reset. The reset state must
-also reach the hclk side, where it stops START and aborts the handshake. It
-passes a two-flop synchronizer, so it must span four hclk edges (10 ns): one
-that may go metastable, two through the synchronizer and one at which the
-refusal and abort act. A window of 12 ns holds at least floor(12 / 0.709) = 16
+In clk_dsp the synchronized reset asserts within three edges. Every
+clock-gate latch then opens within one edge, one gated edge loads the reset
+values, and the release takes five edges, so ten edges suffice. Sixteen edges
+(11.3 ns) are required, which leaves margin for the distribution of the reset.
+The reset state must also reach the hclk side, where it stops START and aborts
+the handshake. The synchronized reset is high for at least as long as
+rst_dsp_n is low, because it asserts at most three edges late and releases at
+least four edges late. It passes a two-flop synchronizer, so it must span four hclk edges
+(10 ns): one that may go metastable, two through the synchronizer and one at
+which the refusal and abort act. A window of 12 ns holds at least floor(12 / 0.709) = 16
 clk_dsp edges and floor(12 / 2.5) = 4 hclk edges whatever the phase, so
 12 ns covers both.
 

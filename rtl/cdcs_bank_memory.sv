@@ -214,7 +214,7 @@ module cdcs_bank_memory (
   // --------------------------------------------------------------------------
 
   // A commit write must not meet a fade read in the pin registers
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    (commit_we != 8'd0) |-> !(read_en || address_valid))
     else $error("commit write during a bank read");
 

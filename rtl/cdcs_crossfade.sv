@@ -244,15 +244,17 @@ module cdcs_crossfade (
   // Checks
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (reset)
+  // The synchronized reset is unknown for two edges after power-on, so the
+  // checks wait until it is known to be released.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    coef_valid && !coef_ready |=> coef_valid && $stable(coef_data) && $stable(coef_last))
     else $error("coef_data changed before it was accepted");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    !(skid_valid && push))
     else $error("skid register overrun");
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    !(commit_done && fade_active))
     else $error("commit_done during a fade");
 

@@ -2,7 +2,10 @@
 // cdcs_reset_sync.sv  Reset synchronizer for the clk_dsp domain
 // ----------------------------------------------------------------------------
 
-// These two flops clear asynchronously and stay out of the scan chains.
+// The first two flops clear asynchronously, so their output falls between
+// clock edges. Two plain flops follow, so that assertion, like release,
+// reaches synchronous reset inputs and clock-gate enables on a clk_dsp edge.
+// All four stay out of the scan chains.
 
 module cdcs_reset_sync (
   input  logic clk,
@@ -11,6 +14,7 @@ module cdcs_reset_sync (
 );
 
   logic [1:0] released;
+  logic [1:0] aligned;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -20,6 +24,10 @@ module cdcs_reset_sync (
     end
   end
 
-  assign reset = ~released[1];
+  always_ff @(posedge clk) begin
+    aligned <= {aligned[0], ~released[1]};
+  end
+
+  assign reset = aligned[1];
 
 endmodule

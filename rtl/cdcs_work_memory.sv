@@ -477,7 +477,7 @@ module cdcs_work_memory #(
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_check_buffer
     for (genvar m = 0; m < 4; m++) begin : gen_check_macro
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
         $countones({read_hit[buffer][m], write_hit[buffer][m]}) <= 1)
         else $error("work buffer %0d macro %0d: two accesses in one cycle", buffer, m);
     end
@@ -491,7 +491,7 @@ module cdcs_work_memory #(
         bank_hits[2*p+1] = upper_select[p][m];
       end
     end
-    assert property (@(posedge clk) disable iff (rst) $countones(bank_hits) <= 1)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $countones(bank_hits) <= 1)
       else $error("bank macro %0d: two commit writes in one cycle", m);
   end
 

@@ -52,7 +52,7 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 scheme = "reset"
 from   = ["rst_dsp_n"]
 modes  = ["func"]
-reason = "asynchronous reset input, released through the two-flop reset synchronizer"
+reason = "asynchronous reset input, into the clears of the two-flop reset synchronizer, followed by two plain flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +62,7 @@ reason = "request level and hclk reset state into clk_dsp, each through two flop
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cdc.dsp_acknowledge", "u_sequencer.synth", "u_sequencer.commit_wait",
-          "u_crossfade.fade_active", "u_crossfade.set_valid", "u_reset_sync.released[1]"]
+          "u_crossfade.fade_active", "u_crossfade.set_valid", "u_reset_sync.aligned[1]"]
 reason = "acknowledge, status levels and clk_dsp reset state into hclk, each through two flops"
 
 [[crossing]]
