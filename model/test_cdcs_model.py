@@ -37,6 +37,11 @@ WINDOW_MAX_ERROR = 3.0
 ENGINE_MAX_ERROR = 64.0
 ENGINE_RMS_ERROR = 4.0
 
+# Fractions of 1.0 against the unwindowed chirp. Observed: |H| 1.0000 at
+# f = +-512, error 0.0049 at f = 998 where the window cuts the band-edge ripple.
+DELAY_GAIN_ERROR = 0.01
+DELAY_MAX_ERROR  = 0.01
+
 # ------------------------------------------------------------------------------
 # Double-precision reference
 # ------------------------------------------------------------------------------
@@ -363,6 +368,7 @@ def test_exponent_of_flat_set():
     assert [record.shift for record in result.passes] == [1, 2] + [1] * 10 + [0] * 10
     assert result.exponent == 13
     assert np.all(result.re == model.COEF_ONE) and np.all(result.im == 0)
+    assert model.coefficient_words(result) == [0x00004000] * model.POINTS
 
 
 def test_error_against_double():
@@ -383,6 +389,113 @@ def test_error_against_double():
     print(f"all cases: max {worst:.2f} LSB, rms {rms:.3f} LSB (Q1.14)")
     assert worst <= COEF_MAX_ERROR
     assert rms <= COEF_RMS_ERROR
+
+# ------------------------------------------------------------------------------
+# Delay and commit format
+# ------------------------------------------------------------------------------
+
+# A = 2^34 puts bin +512 near n = 1920 (t = -128) and bin -512 near n = 128.
+# The whole response (abs(t) up to 256) lies in the flat part.
+DELAY_CASE = (0x000400000000, 300, 100)
+DELAY_BAND = 1000
+
+FREQUENCY = np.array([model.bin_frequency(k) for k in range(model.POINTS)])
+
+# One exponent each, from 7 to 13. N1 64, T 1 truncates sharply and its
+# ripple lifts parts to 1.17.
+FORMAT_CASES = [
+    (0x000400000000,  300,  100),
+    (0x000640000000,   64,    1),
+    (0x000400000000,    8,    1),
+    (0x000640000000,    8,    1),
+    (0xFFFD80000000,    2,    1),
+    (0x001000000000,    2,    1),
+    (0x001000000000,    0,    1),
+]
+
+
+def ideal_chirp(disp):
+    # exp(j 2 pi a f^2) from the register value alone, with no window
+    a = model.to_signed(disp, model.PHASE_BITS) / 2.0 ** model.PHASE_BITS
+    return np.exp(2j * np.pi * a * FREQUENCY.astype(float) ** 2)
+
+
+def delay_errors(coefficients, disp):
+    # coefficients as fractions of 1.0
+    errors = []
+    for k in (512, 1536):
+        gain = abs(coefficients[k])
+        if abs(gain - 1.0) > DELAY_GAIN_ERROR:
+            errors.append(f"bin {FREQUENCY[k]:+d}: |H| {gain:.4f}")
+
+    band = np.abs(FREQUENCY) < DELAY_BAND
+    error = np.abs(coefficients - ideal_chirp(disp))[band]
+    if error.max() > DELAY_MAX_ERROR:
+        errors.append(f"band: error {error.max():.4f} "
+                      f"at f = {FREQUENCY[band][error.argmax()]}")
+    return errors
+
+
+def one_sided_set(disp, flat, taper):
+    # the window on the point index n, as if time_offset were dropped
+    n = np.arange(model.POINTS).astype(float)
+    ramp = 0.5 * (1.0 + np.cos(np.pi * (n - flat) / max(taper, 1)))
+    window = np.where(n < flat, 1.0, np.where(n >= flat + taper, 0.0, ramp))
+    response = np.fft.ifft(ideal_chirp(disp))
+    return np.fft.fft(response * window)
+
+
+def test_window_keeps_negative_time():
+    result = model.synthesize(*DELAY_CASE)
+    coefficients = (result.re + 1j * result.im) / model.COEF_ONE
+    errors = delay_errors(coefficients, DELAY_CASE[0])
+    print(f"\ndelay: |H| {abs(coefficients[512]):.4f} at +512, "
+          f"{abs(coefficients[1536]):.4f} at -512, errors {errors}")
+    assert errors == []
+
+
+def test_delay_check_rejects_one_sided_window():
+    errors = delay_errors(one_sided_set(*DELAY_CASE), DELAY_CASE[0])
+    assert any(error.startswith("bin +512") for error in errors)
+    assert not any(error.startswith("bin -512") for error in errors)
+    assert any(error.startswith("band") for error in errors)
+
+
+def within_bounds(error):
+    return (np.abs(error).max() <= COEF_MAX_ERROR
+            and math.sqrt(np.mean(error ** 2)) <= COEF_RMS_ERROR)
+
+
+def set_error(result, re, im):
+    ideal = reference_coefficients(result.disp, result.flat, result.taper) * model.COEF_ONE
+    return np.concatenate([re - ideal.real, im - ideal.imag])
+
+
+def test_commit_format_is_independent_of_exponent():
+    exponents = []
+    peak = 0
+    print()
+    for disp, flat, taper in FORMAT_CASES:
+        result = model.synthesize(disp, flat, taper)
+        error = set_error(result, result.re, result.im)
+        part = max(np.abs(result.re).max(), np.abs(result.im).max())
+        print(f"A {disp:012x} N1 {flat:4d} T {taper:4d}  E {result.exponent:2d}  "
+              f"peak {part:5d}  max {np.abs(error).max():5.2f} LSB")
+        assert within_bounds(error), (disp, flat, taper)
+        exponents.append(result.exponent)
+        peak = max(peak, part)
+
+    assert len(set(exponents)) == len(FORMAT_CASES)
+    assert model.COEF_ONE < peak < model.COEF_MAX
+
+
+def test_format_check_rejects_fixed_commit_shift():
+    # every set committed with the exponent of the next one
+    results = [model.synthesize(*case) for case in FORMAT_CASES]
+    for result, other in zip(results, results[1:] + results[:1]):
+        re = model.commit(result.z_re, other.exponent)
+        im = model.commit(result.z_im, other.exponent)
+        assert not within_bounds(set_error(result, re, im)), (result.exponent, other.exponent)
 
 # ------------------------------------------------------------------------------
 # Cross-fade
