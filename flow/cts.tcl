@@ -109,14 +109,37 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Macro offset
 # ------------------------------------------------------------------------------
-# The branch root is sized for the planned offset at SS, and delay buffers
-# go behind it where even the weakest root leaves the macros too early. FF
-# follows from the same cells and is measured by the skew report.
-proc macro_offset_now {} {
-    set macro_times [lmap inst $::macros {
-        pin_arrival [get_pins [$inst getName]/clk] clk_dsp ss
+# The branch root and any delay buffers behind it are chosen for the planned
+# offsets at SS and FF together. The two corners scale the branch and the
+# register tree differently, so a root sized at SS alone left FF 7 ps outside
+# its plan. A delay buffer is added only while no corner is late.
+proc macro_offsets_now {} {
+    set offsets {}
+    foreach corner {ss ff} {
+        set macro_times [lmap inst $::macros {
+            pin_arrival [get_pins [$inst getName]/clk] clk_dsp $corner
+        }]
+        dict set offsets $corner [expr {[mean_of $macro_times] - [dict get $::register_mean $corner]}]
+    }
+    return $offsets
+}
+
+proc offset_miss {offsets} {
+    tcl::mathfunc::max {*}[lmap corner {ss ff} {
+        expr {abs([dict get $offsets $corner] - [dict get $::macro_offset $corner])}
     }]
-    expr {[mean_of $macro_times] - $::register_mean}
+}
+
+proc offset_early {offsets} {
+    tcl::mathfunc::max {*}[lmap corner {ss ff} {
+        expr {[dict get $::macro_offset $corner] - [dict get $offsets $corner]}
+    }]
+}
+
+proc offset_late {offsets} {
+    tcl::mathfunc::max {*}[lmap corner {ss ff} {
+        expr {[dict get $offsets $corner] - [dict get $::macro_offset $corner]}
+    }]
 }
 
 proc size_macro_root {} {
@@ -124,41 +147,48 @@ proc size_macro_root {} {
     foreach cell $::macro_root_cells {
         $::macro_root swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
-        set offset [macro_offset_now]
-        if {$best_cell eq "" || abs($offset - $::offset_target) < abs($best_offset - $::offset_target)} {
-            set best_cell   $cell
-            set best_offset $offset
+        set offsets [macro_offsets_now]
+        if {$best_cell eq "" || [offset_miss $offsets] < [offset_miss $best_offsets]} {
+            set best_cell    $cell
+            set best_offsets $offsets
         }
     }
     $::macro_root swapMaster [[ord::get_db] findMaster $best_cell]
-    puts [format "cts: macro root %s, offset %.1f ps" $best_cell $best_offset]
-    return $best_offset
+    puts [format "cts: macro root %s, offset %.1f ps at SS, %.1f ps at FF" $best_cell \
+        [dict get $best_offsets ss] [dict get $best_offsets ff]]
+    return $best_offsets
 }
 
-set register_mean [mean_of [dict values [register_arrivals clk_dsp ss]]]
-set offset_target [dict get $macro_offset ss]
-set offset        [size_macro_root]
-set delay_count   0
-while {$offset < $offset_target - $offset_tolerance / 2.0} {
+set register_mean {}
+foreach corner {ss ff} {
+    dict set register_mean $corner [mean_of [dict values [register_arrivals clk_dsp $corner]]]
+}
+set offsets     [size_macro_root]
+set delay_count 0
+while {[offset_early $offsets] > $offset_tolerance / 2.0 && [offset_late $offsets] < 0} {
     lassign [$macro_root getLocation] root_x root_y
     insert_buffer -net [[[$macro_root findITerm Y] getNet] getName] -buffer_cell $delay_cell \
         -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) + 0.54}]] \
         -buffer_name clk_macro_delay
     incr delay_count
     if {$delay_count > 6} {
-        error "cts: macros still $offset ps early after $delay_count delay buffers"
+        error "cts: macros still early after $delay_count delay buffers: $offsets"
     }
-    set offset [size_macro_root]
+    set offsets [size_macro_root]
 }
 detailed_placement
 estimate_parasitics -placement
-set register_mean [mean_of [dict values [register_arrivals clk_dsp ss]]]
-puts [format "cts: %d macro delay buffers, offset %.1f ps at SS, register mean %.1f ps" \
-    $delay_count [macro_offset_now] $register_mean]
+foreach corner {ss ff} {
+    dict set register_mean $corner [mean_of [dict values [register_arrivals clk_dsp $corner]]]
+}
+set offsets [macro_offsets_now]
+puts [format "cts: %d macro delay buffers, offset %.1f ps at SS and %.1f ps at FF, register mean %.1f ps at SS" \
+    $delay_count [dict get $offsets ss] [dict get $offsets ff] [dict get $register_mean ss]]
 set_dont_touch [list [$macro_root getName]]
 foreach inst [$block getInsts] {
     if {[string match clk_macro_delay* [$inst getName]]} { set_dont_touch [$inst getName] }
 }
+set register_mean [dict get $register_mean ss]
 
 # ------------------------------------------------------------------------------
 # hclk delay
