@@ -225,12 +225,58 @@ layout-checks-fail: $(ROUTE)/final.gds
 	done
 
 # ------------------------------------------------------------------------------
+# Views for the top level
+# ------------------------------------------------------------------------------
+# The views are read from the routed database as it stands, which is never
+# rebuilt here. One session writes the abstract and the parasitics, then one
+# session a corner writes its timing view, so make -j3 runs the corners side
+# by side.
+VIEWS       := build/views
+VIEW_LIBS   := $(VIEWS)/cdcs_ss.lib $(VIEWS)/cdcs_tt.lib $(VIEWS)/cdcs_ff.lib
+VIEW_INPUTS := $(ROUTE)/7_final.odb flow/views.tcl flow/settings.tcl
+
+.PHONY: views views-fails
+
+define run_view
+	@mkdir -p $(VIEWS)/logs
+	@echo "views: $(1)"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(VIEWS)/logs/$(1).time \
+	    env VIEW=$(1) $(LAYOUT) flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 || { tail -20 $(VIEWS)/logs/$(1).log; exit 1; }
+	@cat $(VIEWS)/logs/$(1).time
+endef
+
+views: $(VIEWS)/cdcs.lef $(VIEW_LIBS)
+	python3 flow/check_views.py rtl/cdcs.sv cdcs $^
+
+$(VIEWS)/cdcs.lef $(VIEWS)/cdcs.spef &: $(VIEW_INPUTS)
+	$(call run_view,abstract)
+
+$(VIEW_LIBS): $(VIEWS)/cdcs_%.lib: $(VIEWS)/cdcs.spef $(VIEW_INPUTS) constraints/cdcs_func.sdc
+	$(call run_view,$*)
+
+# A LEF without one pin, one with a pin renamed and an empty Liberty view
+# must each fail the check, or the check is broken.
+views-fails: $(VIEWS)/cdcs.lef
+	@mkdir -p $(VIEWS)/bad
+	@sed '/^  PIN coef_data\[7\]$$/,/^  END coef_data\[7\]$$/d' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_missing.lef
+	@sed 's/^\(  [A-Z]* coef_data\)\[7\]$$/\1[512]/' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_renamed.lef
+	@: > $(VIEWS)/bad/empty.lib
+	@for input in $(VIEWS)/bad/pin_missing.lef $(VIEWS)/bad/pin_renamed.lef \
+	              "$(VIEWS)/cdcs.lef $(VIEWS)/bad/empty.lib"; do \
+	    if python3 flow/check_views.py rtl/cdcs.sv cdcs $$input > $(VIEWS)/bad/check.log 2>&1; then \
+	        echo "check_views passed the bad input $$input"; exit 1; \
+	    fi; \
+	    echo "check_views rejects $$input:"; \
+	    grep "^FAIL" $(VIEWS)/bad/check.log; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
 ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
-    finish layout-checks layout-checks-fail layout-signoff routed-eqcheck eqcheck-fails
+    finish views views-fails layout-checks layout-checks-fail layout-signoff routed-eqcheck eqcheck-fails
 
 model-test:
 	python3 -m pytest -q model

@@ -39,7 +39,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The block's timing views are written without the driver. A view can count
+# the driver's delay into every arc, while the top times its own driver.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
