@@ -482,7 +482,9 @@ IRQ_ENABLE is written 0, and it is 0 during hresetn.
 
 A cross-fade step is 128 beats, w = 0 to 127 in order. Beat w carries
 coefficients 16w to 16w + 15, with coefficient 16w + i in
-coef_data[32i+31:32i], real part in the lower half. coef_last is 1 on beat
+coef_data[32i+31:32i], real part in the lower half. Each part is a signed
+Q1.14 value (16,384 is 1.0, range -2 to 2 - 2^-14) in every set and every
+step, whatever block exponent the synthesis reached. coef_last is 1 on beat
 127 of every step and 0 on every other beat, and it has no meaning while
 coef_valid is 0. Steps are sent in order, 1 to 16, or step 16 alone after a
 clk_dsp reset (section 5.3).

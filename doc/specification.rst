@@ -532,6 +532,13 @@ weights are Q1.22:
 * w = 0 where u >= N1 + T (compared on 12 bits, without wrap),
 * w = (2^22 + cos) >>> 1 elsewhere, with cos from the window lane.
 
+The time response of H(k) is centred on n = 0 and wraps, because f(k) is
+signed. Bin f has its energy near t = -4,096 a f, so with a = 2^-14 bin +512
+lies at t = -128 (n = 1,920). The window therefore acts on the circular
+distance u and is symmetric about n = 0. Over the index it is flat, falls,
+is zero, rises and is flat again, and the lanes of the upper half points
+count u down.
+
 The taper phase is (u - N1) stepw turns, with stepw = floor(2^47 / T) as a
 48-bit fraction of a turn (stepw = 2^48 - 1 when T = 0, where no taper point
 exists). cdcs_seed forms stepw by a restoring division at the start of every
@@ -549,7 +556,9 @@ coefficient of the set is 0.
 Every component z of the pass 21 outputs is scaled by k = 19 - E. It becomes
 ``rshr(z, k)`` when k > 0 and ``z << -k`` otherwise, and is then saturated to
 [-32,768, 32,767]. The shift folds the 1/N of the inverse transform and the
-Q1.22 to Q1.14 change into the block exponent.
+Q1.22 to Q1.14 change into the block exponent, so every committed set has the
+same Q1.14 format and no exponent is stored or sent. Window ripple can lift a
+part above 1.0 (1.17 with N1 = 64 and T = 1), which the format's range holds.
 
 4.9 Cross-fade blend
 --------------------
