@@ -67,7 +67,8 @@
       "+test=fade_start",
       "+test=strobes",
       "+test=extremes",
-      "+test=scan_clock"
+      "+test=scan_clock",
+      "+test=ready_after_valid"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,11 @@ cases through it, and every fault below was shown with its failing case
 before the design was changed. The table gives each fault, its severity, the
 fix now in *Deodar-CDCS Specification* and *Deodar-CDCS Interface* (or the
 reason for none), and the test or run that covers it. Rows DR-14 to DR-17
-were found while the specification was written.
+were found while the specification was written. Rows DR-18 to DR-23 come
+from a second reading of the plan. Each holds for the plan's text, and each
+was run as a directed test on the design. Only DR-23 failed there, and the
+design was changed for it. The others had been settled in the specification
+before the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +213,89 @@ were found while the specification was written.
        beat transfers, and a strobe at that edge releases the next step.
      - +test=strobes (a strobe at the first edge after the last beat, and
        at later delays)
+   * - DR-18
+     - The plan compares the point index with a window that is flat, then
+       tapers, then is zero. The time response of H(k) is centred on n = 0
+       and wraps, so with a = 2^-14 bin +512 has its energy at t = -128
+       (n = 1,920), where such a window is 0. The positive-frequency
+       weights collapse, while a = 0, whose only tap is at n = 0, passes.
+     - high
+     - The window acts on the circular distance u = abs(t), and the lanes
+       of the upper half count u down (specification, section 4.7).
+     - model tests: delay_quarter against the unwindowed chirp (abs(H) 1.0000
+       at bins +512 and -512), and rejection of a window on the index;
+       +test=ready_after_valid and +test=reset_bus, which check
+       delay_quarter's set beat by beat
+   * - DR-19
+     - The plan gives the coefficients no format and the banks and link no
+       exponent. Two sets of block exponents 0 and 1 would be stored at
+       scales that differ by 2, so the fade would blend unlike values. Read
+       as Q1.15, H = 1.0 wraps to -32,768.
+     - high
+     - Every set is committed in signed Q1.14 whatever its exponent: the
+       shift 19 - E removes the block exponent and the transform's scaling
+       before rounding, and the result saturates (specification, section
+       4.8, interface, section 6.1).
+     - model tests: seven sets of exponents 7 to 13, one with a part at
+       1.17, and rejection of a set committed with another set's exponent;
+       +test=workload (fades between sets of exponents 12 and 13)
+   * - DR-20
+     - The plan stalls the pipeline on a registered copy of coef_ready. An
+       equalizer that raises coef_ready only after it sees coef_valid then
+       never gets beat 0, because the empty output register is never
+       loaded, and the fade hangs.
+     - high
+     - The pipeline advances when the previous cycle's coef_ready was 1 or
+       the output register is empty, so an empty output register always
+       loads (interface, section 6.2).
+     - +test=ready_after_valid
+   * - DR-21
+     - A strobe in the cycle whose edge takes the last beat of a step is
+       seen by the unit one cycle later, after the step. The unit could
+       start the next step while the equalizer still treats the set as
+       incomplete at that strobe, and the equalizer would then use a
+       mixture of two steps.
+     - medium
+     - A strobe sampled at or before the edge at which the last beat
+       transfers is ignored. The wait begins at the next edge, and only a
+       strobe sampled in it releases the next step (interface, section 7).
+     - +test=strobes (one-cycle strobes from two edges before to two edges
+       after the last beat's transfer, with and without stalls, and in every
+       run a check that each step is released by a strobe in the wait)
+   * - DR-22
+     - A reset of one domain during the request. An hresetn during the
+       capture would clear the snapshot while clk_dsp takes it, and a
+       clk_dsp reset that clears the acknowledge before hclk sees it would
+       leave a request that looks new after the release, so the aborted
+       update would run.
+     - high
+     - The snapshot registers have no reset and load only when req and ack
+       are both 0. The clk_dsp side starts an update only after it has seen
+       the request low since its reset, and the hclk side drops req and sets
+       ABORTED when it sees the clk_dsp reset state with no acknowledge
+       (interface, sections 8.2 and 8.3).
+     - +test=reset_bus (hresetn at each of the four edges after START,
+       both sets checked beat by beat), +test=reset_dsp (rst_dsp_n across
+       the synthesis and at every edge from 16 to 2 before the first beat,
+       with no update afterwards). RTL simulation has no crossing delay, so
+       a snapshot cleared synchronously by hresetn still passes the bench,
+       and so does an arming flag kept through a clk_dsp reset of the
+       minimum length. The first is excluded by the snapshot having no reset,
+       and the second is shown by the handshake unit bench with a reset
+       shorter than the minimum.
+   * - DR-23
+     - The reset synchronizer's flops clear asynchronously, so the
+       synchronized reset asserted between clock edges and reached
+       synchronous reset inputs and clock-gate enables unaligned. At the
+       edge that loads a step's last beat, part of a register could take the
+       reset, or go metastable. Timing covers only the synchronizer's
+       clocked release, and RTL simulation shows no spread.
+     - high
+     - Two plain clk_dsp flops follow the synchronizer, so the reset
+       asserts at the second or third edge and releases at the fourth or
+       fifth. The minimum reset length still holds (specification,
+       sections 7.1 and 7.2). hresetn must assert synchronously to hclk
+       (interface, section 2), so a system that asserts it asynchronously
+       must synchronize it first.
+     - make reset-sync (the reset changes only at a clock edge, 400 offsets;
+       the former synchronizer fails it), +test=reset_dsp

@@ -53,12 +53,20 @@ module cdcs_tb;
 
   // Timing
   localparam real HCLK_PERIOD      = 2.5;
+  localparam int  HCLK_PERIOD_PS   = 2500;
   localparam real SCAN_PERIOD      = 10.0;
   localparam real DRIVE_DELAY      = 0.4;
   localparam real DSP_RESET_NS     = 12.0;
   localparam int  AHB_RESET_CYCLES = 4;
   localparam int  UPDATE_LIMIT     = 16000;
   localparam int  FADE_LIMIT       = 12000;
+  localparam int  RELEASE_LIMIT    = 12;
+  localparam int  LINK_GAP_LIMIT   = 64;
+
+  // clk_dsp reset as seen at the ports
+  localparam int  RESET_BEAT_EDGES = 3;
+  localparam int  DSP_RESET_EDGES  = 5;
+  localparam int  DSP_RESET_READS  = 18;
 
   // Error reporting
   localparam int ERROR_PRINTS = 25;
@@ -68,7 +76,7 @@ module cdcs_tb;
   // Coefficient cases
   // ==========================================================================
 
-  localparam int CASES          = 8;
+  localparam int CASES          = 9;
   localparam int ZERO           = 0;
   localparam int TYPICAL        = 1;
   localparam int LARGEST        = 2;
@@ -77,6 +85,7 @@ module cdcs_tb;
   localparam int MID_POSITIVE   = 5;
   localparam int MID_NEGATIVE   = 6;
   localparam int SATURATING     = 7;
+  localparam int DELAY_QUARTER  = 8;
 
   string       case_name  [CASES];
   logic [47:0] case_disp  [CASES];
@@ -95,6 +104,7 @@ module cdcs_tb;
     case_name[MID_POSITIVE]   = "mid_positive";   case_disp[MID_POSITIVE]   = 48'h0006_4000_0000;
     case_name[MID_NEGATIVE]   = "mid_negative";   case_disp[MID_NEGATIVE]   = 48'hFFFD_8000_0000;
     case_name[SATURATING]     = "saturating";     case_disp[SATURATING]     = 48'hE440_F90D_7E6C;
+    case_name[DELAY_QUARTER]  = "delay_quarter";  case_disp[DELAY_QUARTER]  = 48'h0004_0000_0000;
 
     case_flat[ZERO]           = 11'd1024;         case_taper[ZERO]           = 11'd0;
     case_flat[TYPICAL]        = 11'd600;          case_taper[TYPICAL]        = 11'd300;
@@ -104,6 +114,7 @@ module cdcs_tb;
     case_flat[MID_POSITIVE]   = 11'd448;          case_taper[MID_POSITIVE]   = 11'd256;
     case_flat[MID_NEGATIVE]   = 11'd320;          case_taper[MID_NEGATIVE]   = 11'd384;
     case_flat[SATURATING]     = 11'd802;          case_taper[SATURATING]     = 11'd0;
+    case_flat[DELAY_QUARTER]  = 11'd300;          case_taper[DELAY_QUARTER]  = 11'd100;
   endtask
 
   // ==========================================================================
@@ -234,9 +245,15 @@ module cdcs_tb;
       found = $fgets(line, file);
       if (found == 0 || line.len() < 2 || line.substr(0, 1) == "//")
         continue;
-      found = $sscanf(line, "%s %h %d %d", name, disp, flat, taper);
-      if (found != 4)
+      if (line.substr(0, 0) == "\n" || line.substr(0, 0) == "\r")
         continue;
+      found = $sscanf(line, "%s %h %d %d", name, disp, flat, taper);
+      if (found != 4) begin
+        while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == "\r"))
+          line = line.substr(0, line.len() - 2);
+        fail($sformatf("%s: cannot read \"%s\" as name, A, N1 and T", path, line));
+        continue;
+      end
       for (int i = 0; i < CASES; i++)
         if (name == case_name[i]) begin
           case_listed[i] = 1'b1;
@@ -298,7 +315,8 @@ module cdcs_tb;
   // ==========================================================================
 
   typedef enum int {LINK_IDLE, LINK_SEND, LINK_WAIT} link_state_t;
-  typedef enum int {READY_HIGH, READY_TOGGLE, READY_POSITIONS, READY_BURSTS, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_TOGGLE, READY_POSITIONS, READY_BURSTS, READY_RANDOM,
+                    READY_AFTER_VALID, READY_ONE_BEAT} ready_mode_t;
 
   typedef struct {
     int index;
@@ -321,6 +339,12 @@ module cdcs_tb;
   bit           beat_stalled;
   int           step_first_cycle;
   bit           step_ready_high;
+  logic         valid_seen;
+  logic         ready_seen;
+  int           link_gap;
+  longint       last_beat_edge;
+  longint       last_strobe_edge;
+  longint       release_edge;
 
   // Counters for the sequences
   longint       dsp_cycle;
@@ -331,6 +355,7 @@ module cdcs_tb;
   int           steps_done;
   int           beats_done;
   real          reset_fall_time;
+  real          reset_rise_time;
   int           update_cycles_last;
   int           update_cycles_max;
   int           step_cycles_max;
@@ -352,6 +377,19 @@ module cdcs_tb;
   int           wait_count;
   int           stall_left;
   logic [15:0]  lfsr;
+
+  // Strobes placed around the edge N at which beat 127 transfers. Bit i of a
+  // step's pattern puts a one-cycle strobe at N - 2 + i, and a stall of
+  // tail_stalls cycles ahead of beat 127 makes N late.
+  localparam int EDGE_OFFSET = 2;
+  localparam int RELEASE_GAP = 20;
+
+  bit [4:0]     edge_patterns [STEPS + 1];
+  int           tail_stalls [STEPS + 1];
+  bit [4:0]     tail_pattern;
+  int           tail_stall;
+  longint       tail_edge;
+  int           tail_releases [RELEASE_GAP + 1];
 
   function automatic logic [15:0] blend(logic [15:0] old_part, logic [15:0] new_part, int step);
     int old_value;
@@ -375,6 +413,8 @@ module cdcs_tb;
     link_state      = LINK_IDLE;
     set_valid_model = 1'b0;
     held            = 1'b0;
+    link_gap        = 0;
+    tail_edge       = 0;
     pending.delete();
   endfunction
 
@@ -418,13 +458,30 @@ module cdcs_tb;
     if (beat == 0) begin
       step_first_cycle = int'(dsp_cycle);
       step_ready_high  = 1'b1;
+      tail_edge        = 0;
     end
     if (beat_stalled)
       stalled_positions[beat] = 1'b1;
     beat_stalled = 1'b0;
+
+    // Beat 127 must land on the planned edge, or the strobes around it miss
+    if (beat == BEATS - 1 && tail_edge > 0 && dsp_cycle != tail_edge)
+      fail($sformatf("beat 127 of step %0d transferred %0d edges from the planned edge, so its strobes were misplaced",
+                     fade_step, dsp_cycle - tail_edge));
+
     beats_done++;
     beat++;
+
+    // With coef_ready high from beat 124, beat 127 transfers three edges
+    // later plus the planned stall.
+    if (beat == BEATS - 3 && (edge_patterns[fade_step] != 0 || tail_stalls[fade_step] > 0)) begin
+      tail_stall   = tail_stalls[fade_step];
+      tail_pattern = edge_patterns[fade_step];
+      tail_edge    = dsp_cycle + 3 + tail_stall;
+    end
+
     if (beat == BEATS) begin
+      last_beat_edge = dsp_cycle;
       if (step_ready_high && int'(dsp_cycle) - step_first_cycle + 1 != BEATS)
         fail($sformatf("step %0d took %0d cycles with coef_ready high", fade_step, int'(dsp_cycle) - step_first_cycle + 1));
       if (measure_steps && step_ready_high && int'(dsp_cycle) - step_first_cycle + 1 > step_cycles_max)
@@ -437,6 +494,9 @@ module cdcs_tb;
   endfunction
 
   function automatic void accept_strobe();
+    release_edge = dsp_cycle;
+    if (tail_edge == last_beat_edge && dsp_cycle - tail_edge <= RELEASE_GAP)
+      tail_releases[dsp_cycle - tail_edge]++;
     if (fade_step == STEPS) begin
       committed       = fade_new;
       set_valid_model = 1'b1;
@@ -449,6 +509,19 @@ module cdcs_tb;
       strobe_beat_done = -1;
       release_wait     = 0;
     end
+  endfunction
+
+  // Only a strobe sampled after the edge N of the last beat may release the
+  // next step, so coef_valid in the wait names the strobe that did it.
+  function automatic string early_release_message();
+    string last_strobe;
+    if (last_strobe_edge >= step_first_cycle)
+      last_strobe = $sformatf("the last strobe was at N%0s%0d", last_strobe_edge >= last_beat_edge ? "+" : "",
+                              last_strobe_edge - last_beat_edge);
+    else
+      last_strobe = "no strobe came during the step";
+    return $sformatf("coef_valid rose at N+%0d after step %0d with no eq_block_start in the wait, and %s",
+                     dsp_cycle - last_beat_edge, fade_step, last_strobe);
   endfunction
 
   function automatic void link_check(logic valid, logic ready, logic last, logic strobe, logic [511:0] data);
@@ -474,10 +547,14 @@ module cdcs_tb;
         end
       end
       LINK_WAIT: begin
-        if (valid === 1'b1)
-          fail($sformatf("coef_valid rose while the fade waits for eq_block_start after step %0d", fade_step));
-        else if (strobe === 1'b1)
+        // An early release is reported once and then followed, so that the
+        // beats of the step are still checked.
+        if (valid === 1'b1) begin
+          fail(early_release_message());
           accept_strobe();
+        end else if (strobe === 1'b1) begin
+          accept_strobe();
+        end
         wait_count++;
       end
       default: ;
@@ -486,8 +563,19 @@ module cdcs_tb;
     // A released step shows its first beat within 12 edges of the strobe
     if (link_state == LINK_SEND && beat == 0 && fade_step > 1 && valid !== 1'b1) begin
       release_wait++;
-      if (release_wait == 13)
-        fail($sformatf("step %0d did not begin within 12 edges of its strobe", fade_step));
+      if (release_wait == RELEASE_LIMIT + 1)
+        fail($sformatf("step %0d did not begin within %0d edges of its strobe at N+%0d after step %0d",
+                       fade_step, RELEASE_LIMIT, release_edge - last_beat_edge, fade_step - 1));
+    end
+
+    // Hang inside a step
+    if (link_state == LINK_SEND && beat > 0 && valid !== 1'b1) begin
+      link_gap++;
+      if (link_gap == LINK_GAP_LIMIT)
+        fail($sformatf("the link hung: coef_valid low for %0d edges before beat %0d of step %0d, coef_ready %b",
+                       LINK_GAP_LIMIT, beat, fade_step, ready));
+    end else begin
+      link_gap = 0;
     end
 
     if (link_state == LINK_SEND && valid === 1'b1) begin
@@ -552,9 +640,16 @@ module cdcs_tb;
           ready_next = lfsr[0];
         end
       end
+      READY_AFTER_VALID:
+        ready_next = valid_seen === 1'b1;
+      READY_ONE_BEAT:
+        ready_next = valid_seen === 1'b1 && ready_seen !== 1'b1;
       default:
         ready_next = 1'b1;
     endcase
+
+    if (tail_edge > 0 && dsp_cycle + 1 >= tail_edge - tail_stall && dsp_cycle + 1 <= tail_edge)
+      ready_next = dsp_cycle + 1 == tail_edge;
 
     strobe_next = 1'b0;
     if (strobe_left > 0) begin
@@ -569,6 +664,9 @@ module cdcs_tb;
       strobe_next      = 1'b1;
       strobe_beat_done = beat;
     end
+    if (tail_edge > 0 && dsp_cycle + 1 >= tail_edge - EDGE_OFFSET && dsp_cycle + 1 <= tail_edge + EDGE_OFFSET)
+      if (tail_pattern[dsp_cycle + 1 - tail_edge + EDGE_OFFSET])
+        strobe_next = 1'b1;
     if (link_state == LINK_WAIT && fade_step != hold_step && !strobe_sent) begin
       delay = strobe_delays[fade_step] > 0 ? strobe_delays[fade_step] : strobe_delay;
       if (wait_count + 1 >= delay) begin
@@ -583,8 +681,9 @@ module cdcs_tb;
   endfunction
 
   // Outputs are judged once rst_dsp_n has been low for 16 clk_dsp edges.
-  // After that, a beat may still transfer at the first edge of a reset, and
-  // coef_valid and coef_last must be 0 from the second.
+  // The synchronized reset acts from the third edge after rst_dsp_n falls,
+  // so beats can still transfer at the first three edges and are checked as
+  // usual. coef_valid and coef_last must be 0 from the fourth.
   always @(posedge dsp_clock) begin : link_monitor
     logic         valid;
     logic         ready;
@@ -601,17 +700,25 @@ module cdcs_tb;
 
     if (rst_dsp_n !== 1'b1) begin
       dsp_low_edges++;
-      link_abort();
       if (dsp_low_edges >= 17)
         dsp_known = 1'b1;
-      if (dsp_known && dsp_low_edges >= 2 && (valid !== 1'b0 || last !== 1'b0))
-        fail($sformatf("coef_valid %b coef_last %b at clk_dsp edge %0d of a reset (rst_dsp_n fell %0.3f ns before edge 1)",
-                       valid, last, dsp_low_edges, $realtime - reset_fall_time - (dsp_low_edges - 1) * dsp_period));
+      if (dsp_known && dsp_low_edges <= RESET_BEAT_EDGES) begin
+        link_check(valid, ready, last, strobe, data);
+      end else begin
+        link_abort();
+        if (dsp_known && (valid !== 1'b0 || last !== 1'b0))
+          fail($sformatf("coef_valid %b coef_last %b at clk_dsp edge %0d of a reset (rst_dsp_n fell %0.3f ns before edge 1)",
+                         valid, last, dsp_low_edges, $realtime - reset_fall_time - (dsp_low_edges - 1) * dsp_period));
+      end
     end else begin
       dsp_low_edges = 0;
       if (dsp_known)
         link_check(valid, ready, last, strobe, data);
     end
+    if (dsp_known && strobe === 1'b1)
+      last_strobe_edge = dsp_cycle;
+    valid_seen = valid;
+    ready_seen = ready;
     drive_equalizer();
   end
 
@@ -630,6 +737,7 @@ module cdcs_tb;
     bit          cancel;
     bit          error;
     logic [31:0] rdata;
+    real         time_done;
   } transfer_t;
 
   transfer_t   bus [$];
@@ -678,8 +786,9 @@ module cdcs_tb;
     t.wdata   = wdata;
     t.waits   = waits;
     t.cancel  = cancel;
-    t.error   = 1'b0;
-    t.rdata   = 32'h0;
+    t.error     = 1'b0;
+    t.rdata     = 32'h0;
+    t.time_done = 0.0;
     bus.push_back(t);
   endfunction
 
@@ -696,8 +805,9 @@ module cdcs_tb;
   function automatic void complete(int index, logic ready, logic response, logic [31:0] rdata);
     transfer_t t;
     t = bus[index];
-    bus[index].rdata = rdata;
-    bus[index].error = response;
+    bus[index].rdata     = rdata;
+    bus[index].error     = response;
+    bus[index].time_done = $realtime;
     if (!t.select || !t.trans[1] || error_expected(t))
       return;
     if (t.write) begin
@@ -926,6 +1036,15 @@ module cdcs_tb;
     while (dsp_cycle < cycle)
       @(posedge dsp_clock);
   endtask
+
+  // hclk edges in (from, to], from the first rising edge at half a period
+  function automatic int hclk_edges_between(real from, real to);
+    longint from_ps;
+    longint to_ps;
+    from_ps = longint'(from * 1000.0);
+    to_ps   = longint'(to * 1000.0);
+    return int'((to_ps + HCLK_PERIOD_PS / 2) / HCLK_PERIOD_PS - (from_ps + HCLK_PERIOD_PS / 2) / HCLK_PERIOD_PS);
+  endfunction
 
   // rst_dsp_n never changes within 20 ps of a rising clk_dsp edge. A change
   // in the same time step as the edge is a zero-delay race, whose order the
@@ -1333,16 +1452,17 @@ module cdcs_tb;
     wait_fades_done(1, FADE_LIMIT, "fade with irq");
     expect_status(ALL, SET_VALID | DONE | REFUSED_BUSY, "after the fade");
 
-    // START while clk_dsp is in reset
+    // START while clk_dsp is in reset. These reads of STATUS end at the
+    // fifth hclk edge after rst_dsp_n changes.
     set_dsp_reset(1'b0);
-    hclk_cycles(4);
-    expect_status(DSP_RESET | SET_VALID, DSP_RESET, "four hclk cycles into a clk_dsp reset");
+    hclk_cycles(DSP_RESET_EDGES - 2);
+    expect_status(DSP_RESET | SET_VALID, DSP_RESET, "five hclk cycles into a clk_dsp reset");
     write_start();
     expect_status(ALL, DONE | REFUSED_BUSY | REFUSED_RESET | DSP_RESET, "START during a clk_dsp reset");
     hclk_cycles(4);
     set_dsp_reset(1'b1);
-    hclk_cycles(4);
-    expect_status(DSP_RESET, 32'h0, "four hclk cycles after a clk_dsp reset");
+    hclk_cycles(DSP_RESET_EDGES - 2);
+    expect_status(DSP_RESET, 32'h0, "five hclk cycles after a clk_dsp reset");
     expect_quiet(4, "after a START refused in reset");
 
     // clk_dsp reset during an update
@@ -1411,19 +1531,104 @@ module cdcs_tb;
   // Run: clk_dsp reset alone
   // ==========================================================================
 
+  // Resets around the acknowledge, in clk_dsp edges from the first beat of
+  // an undisturbed update. 200 STATUS reads 20 cycles apart outlast an update.
+  localparam int ACK_FIRST   = -16;
+  localparam int ACK_LAST    = -2;
+  localparam int QUIET_READS = 200;
+
   int reference_cycles;
   int outcome_aborted;
   int outcome_other;
+  int dsp_reset_set_max;
+  int dsp_reset_clear_max;
 
-  // rst_dsp_n falls offset ns after the edge that completes the START write
+  // STATUS is read at every hclk edge across a reset of minimum length that
+  // falls offset ns into the second cycle. DSP_RESET must read 1 from the
+  // fifth edge after rst_dsp_n falls and 0 from the fifth after it rises,
+  // and change only once each way.
+  task automatic dsp_reset_reads(real offset);
+    int   phase;
+    int   after_fall;
+    int   after_rise;
+    logic level;
+    real  fall_at;
+
+    @(posedge bus_clock);
+    fall_at = $realtime + HCLK_PERIOD + offset;
+    fork
+      delayed_dsp_reset(fall_at - $realtime, dsp_reset_length);
+    join_none
+    bus.delete();
+    for (int n = 0; n < DSP_RESET_READS; n++)
+      push_read(STATUS);
+    run_bus();
+
+    phase = 0;
+    foreach (bus[i]) begin
+      if ($isunknown(bus[i].rdata & DSP_RESET)) begin
+        fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET unknown", offset));
+        return;
+      end
+      level      = (bus[i].rdata & DSP_RESET) != 32'h0;
+      after_fall = hclk_edges_between(reset_fall_time, bus[i].time_done);
+      after_rise = hclk_edges_between(reset_rise_time, bus[i].time_done);
+      case (phase)
+        0: begin
+          if (level && after_fall <= 0) begin
+            fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET read 1 before rst_dsp_n fell", offset));
+            return;
+          end else if (level) begin
+            phase = 1;
+            if (after_fall > dsp_reset_set_max)
+              dsp_reset_set_max = after_fall;
+          end else if (after_fall >= DSP_RESET_EDGES) begin
+            fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET still reads 0 at hclk edge %0d after rst_dsp_n fell",
+                           offset, after_fall));
+            return;
+          end
+        end
+        1: begin
+          if (!level && after_rise <= 0) begin
+            fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET read 0 before rst_dsp_n rose", offset));
+            return;
+          end else if (!level) begin
+            phase = 2;
+            if (after_rise > dsp_reset_clear_max)
+              dsp_reset_clear_max = after_rise;
+          end else if (after_rise >= DSP_RESET_EDGES) begin
+            fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET still reads 1 at hclk edge %0d after rst_dsp_n rose",
+                           offset, after_rise));
+            return;
+          end
+        end
+        default: begin
+          if (level) begin
+            fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET read 1 again %0d hclk edges after rst_dsp_n rose",
+                           offset, after_rise));
+            return;
+          end
+        end
+      endcase
+    end
+    if (phase != 2)
+      fail($sformatf("reset %0.2f ns into a cycle: DSP_RESET did not %s within %0d reads", offset,
+                     phase == 0 ? "rise" : "fall", DSP_RESET_READS));
+    hclk_cycles(2);
+  endtask
+
+  // rst_dsp_n falls offset ns after the edge that completes the START write.
+  // The reset is lengthened where needed to last past that edge.
   task automatic reset_across_start(real offset);
     logic [31:0] status;
     real         done_at;
+    real         length;
 
     @(posedge bus_clock);
     done_at = $realtime + 8 * HCLK_PERIOD;
+    length  = -offset + HCLK_PERIOD > dsp_reset_length ? -offset + HCLK_PERIOD : dsp_reset_length;
     fork
-      delayed_dsp_reset(done_at + offset - $realtime, dsp_reset_length);
+      delayed_dsp_reset(done_at + offset - $realtime, length);
     join_none
     hclk_cycles(6);
     write_start();
@@ -1434,13 +1639,16 @@ module cdcs_tb;
     @(posedge bus_clock);
     settle_dsp_reset($sformatf("reset %0.2f ns after START", offset));
     read_status(status);
-    if ((status & ~(ABORTED | REFUSED_RESET)) !== 32'h0)
+    if ((status & (SYNTH | COMMIT_WAIT | FADING)) !== 32'h0)
+      fail($sformatf("reset %0.2f ns after START: STATUS is %s, an update runs that was not requested again",
+                     offset, hex(status)));
+    else if ((status & ~(ABORTED | REFUSED_RESET)) !== 32'h0)
       fail($sformatf("reset %0.2f ns after START: STATUS is %s", offset, hex(status)));
     else if ((status & (ABORTED | REFUSED_RESET)) != ABORTED && (status & (ABORTED | REFUSED_RESET)) != REFUSED_RESET)
       fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected ABORTED or REFUSED_RESET", offset, hex(status)));
     else if (offset > 0.0 && status != ABORTED)
       fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected ABORTED", offset, hex(status)));
-    else if (offset < -10.0 && status != REFUSED_RESET)
+    else if (offset < -DSP_RESET_EDGES * HCLK_PERIOD && status != REFUSED_RESET)
       fail($sformatf("reset %0.2f ns after START: STATUS is %s, expected REFUSED_RESET", offset, hex(status)));
     if (status == ABORTED)
       outcome_aborted++;
@@ -1449,23 +1657,55 @@ module cdcs_tb;
     clear_flags(ABORTED | REFUSED_RESET);
   endtask
 
-  task automatic run_reset_dsp();
-    int          end_offsets [8];
+  // A reset of minimum length cycles clk_dsp edges after an accepted START.
+  // Exactly one of DONE and ABORTED is set, req falls, and nothing runs until
+  // the next START. The outcome is given as A (ABORTED) or D (DONE).
+  task automatic reset_in_handshake(int index, longint cycles, output string outcome);
     logic [31:0] status;
+
+    request_update(index);
+    if (dsp_cycle >= start_cycle + cycles)
+      fail($sformatf("a reset planned %0d clk_dsp cycles after START came %0d cycles late",
+                     cycles, dsp_cycle - start_cycle - cycles + 1));
+    wait_dsp_cycle(start_cycle + cycles);
+    pulse_dsp_reset(dsp_reset_length);
+    @(posedge bus_clock);
+    settle_dsp_reset($sformatf("reset %0d clk_dsp cycles after START", cycles));
+    read_status(status);
+    if (status !== DONE && status !== ABORTED)
+      fail($sformatf("reset %0d clk_dsp cycles after START: STATUS is %s, expected DONE or ABORTED alone",
+                     cycles, hex(status)));
+    outcome = status == ABORTED ? "A" : status == DONE ? "D" : "?";
+    clear_flags(DONE | ABORTED);
+    expect_quiet(3, $sformatf("after a reset %0d clk_dsp cycles after START", cycles));
+  endtask
+
+  task automatic run_reset_dsp();
+    longint synthesis_cycles [5];
+    string  outcome;
+    string  outcomes;
 
     // First update after power-on, also the timing reference
     full_update(TYPICAL, 1);
     reference_cycles = update_cycles_last;
 
+    // DSP_RESET timing, with the fall moved 0.1 ns at a time over an hclk cycle
+    dsp_reset_set_max   = 0;
+    dsp_reset_clear_max = 0;
+    for (int tenth = 0; tenth < 25; tenth++)
+      dsp_reset_reads(0.05 + 0.1 * tenth);
+    note($sformatf("DSP_RESET read 1 within %0d and 0 within %0d hclk edges", dsp_reset_set_max, dsp_reset_clear_max));
+
     // Reset over the start of the handshake, in quarter nanoseconds
     outcome_aborted = 0;
     outcome_other   = 0;
-    for (int quarter = -44; quarter <= 48; quarter++)
+    for (int quarter = -56; quarter <= 48; quarter++)
       reset_across_start(0.25 * quarter);
     note($sformatf("resets over START: %0d ABORTED, %0d REFUSED_RESET", outcome_aborted, outcome_other));
     expect_quiet(2, "after the resets over START");
 
-    // Reset in mid-update, then an access in the first cycle after it
+    // Reset in mid-update, then an access in the first cycle after it. The
+    // STATUS read ends at the fifth hclk edge after rst_dsp_n rises.
     request_update(LARGEST);
     dsp_cycles(5000);
     expect_status(ALL, BUSY | SYNTH, "in mid-update");
@@ -1474,36 +1714,44 @@ module cdcs_tb;
     bus.delete();
     push_write(WIN_FLAT, 32'h0000_0555);
     push_read(WIN_FLAT);
+    push_read(STATUS);
     run_bus();
-    hclk_cycles(1);
-    expect_status(DSP_RESET, 32'h0, "four hclk cycles after a reset in mid-update");
+    if (hclk_edges_between(reset_rise_time, bus[2].time_done) != DSP_RESET_EDGES)
+      fail($sformatf("the STATUS read after a reset in mid-update ended %0d hclk edges after rst_dsp_n rose",
+                     hclk_edges_between(reset_rise_time, bus[2].time_done)));
+    if ((bus[2].rdata & DSP_RESET) !== 32'h0)
+      fail($sformatf("five hclk cycles after a reset in mid-update: STATUS is %s", hex(bus[2].rdata)));
     expect_status(ALL, ABORTED, "after a reset in mid-update");
     clear_flags(ABORTED);
     expect_quiet(4, "after a reset in mid-update");
 
-    // Reset around the end of the handshake, in clk_dsp cycles from the first beat
-    end_offsets     = '{-20, -16, -12, -8, -4, 0, 4, 8};
-    outcome_aborted = 0;
-    outcome_other   = 0;
-    foreach (end_offsets[i]) begin
-      request_update(MOST_NEGATIVE);
-      wait_dsp_cycle(start_cycle + reference_cycles + end_offsets[i]);
-      pulse_dsp_reset(dsp_reset_length);
-      @(posedge bus_clock);
-      settle_dsp_reset("after a reset at the end of an update");
-      read_status(status);
-      if (status !== DONE && status !== ABORTED)
-        fail($sformatf("reset %0d cycles from the first beat: STATUS is %s, expected DONE or ABORTED alone",
-                       end_offsets[i], hex(status)));
-      if (status == ABORTED)
-        outcome_aborted++;
-      else
-        outcome_other++;
-      clear_flags(DONE | ABORTED);
-      expect_quiet(2, "after a reset at the end of an update");
+    // Resets while req is 1, over the synthesis. None can meet the acknowledge.
+    synthesis_cycles = '{40, 400, 2000, 6000, reference_cycles - 300};
+    foreach (synthesis_cycles[i]) begin
+      reset_in_handshake(i % 2 ? MID_POSITIVE : MOST_NEGATIVE, synthesis_cycles[i], outcome);
+      if (outcome != "A")
+        fail($sformatf("reset %0d clk_dsp cycles after START, in mid-synthesis, did not end in ABORTED",
+                       synthesis_cycles[i]));
     end
 
-    note($sformatf("resets at the end of an update: %0d ABORTED, %0d DONE", outcome_aborted, outcome_other));
+    // Resets at every clk_dsp edge around the acknowledge, which rises a few
+    // edges before the first beat. Both outcomes must appear, or the window
+    // has missed the acknowledge.
+    outcomes = "";
+    for (int offset = ACK_FIRST; offset <= ACK_LAST; offset++) begin
+      reset_in_handshake(offset % 2 ? MID_POSITIVE : MOST_NEGATIVE, reference_cycles + offset, outcome);
+      outcomes = {outcomes, outcome};
+    end
+    note($sformatf("resets from %0d to %0d edges around the first beat: %s (A ABORTED, D DONE)",
+                   ACK_FIRST, ACK_LAST, outcomes));
+    if (outcomes.substr(0, 0) != "A" || outcomes.substr(outcomes.len() - 1, outcomes.len() - 1) != "D")
+      fail({"the resets around the first beat did not span the acknowledge: ", outcomes});
+
+    // No replay of an aborted request
+    expect_quiet(QUIET_READS, "after the resets in the handshake");
+
+    // A new START still works
+    full_update(MID_NEGATIVE);
 
     // Reset in mid-fade: coef_valid falls, and the next update sends step 16 alone
     full_update(SMALL_NEGATIVE);
@@ -1518,8 +1766,8 @@ module cdcs_tb;
 
     // START while clk_dsp is in reset is refused
     set_dsp_reset(1'b0);
-    hclk_cycles(4);
-    expect_status(DSP_RESET, DSP_RESET, "four hclk cycles into a reset");
+    hclk_cycles(DSP_RESET_EDGES - 2);
+    expect_status(DSP_RESET, DSP_RESET, "five hclk cycles into a reset");
     refused_update(TYPICAL, REFUSED_RESET);
     expect_status(ALL, REFUSED_RESET | DSP_RESET, "START during a clk_dsp reset");
     hclk_cycles(6);
@@ -1553,7 +1801,8 @@ module cdcs_tb;
   // ==========================================================================
 
   task automatic run_reset_bus();
-    int          gaps [3];
+    int          first_cases [4];
+    int          second_cases [4];
     int          started;
     int          finished;
     logic [31:0] status;
@@ -1561,30 +1810,34 @@ module cdcs_tb;
     full_update(TYPICAL, 1);
     reference_cycles = update_cycles_last;
 
-    // hresetn 0, 1 and 3 cycles after the START write. The clk_dsp side may
-    // miss a request that lasted one cycle, but any update it starts must
-    // run to its end with the requested case and raise no DONE.
-    gaps = '{0, 1, 3};
-    foreach (gaps[i]) begin
+    // hresetn sampled low at the first to the fourth hclk edge after the
+    // edge that accepts START. Both cases differ from the reset values in
+    // every field, so a setting that lost any part to the reset shows in the
+    // beats. The update runs with exactly the written case, or at the first
+    // edge may never start, and raises no DONE. A second START then runs
+    // with its own case.
+    first_cases  = '{MID_POSITIVE, MID_NEGATIVE, MID_POSITIVE, MID_NEGATIVE};
+    second_cases = '{DELAY_QUARTER, TYPICAL, ZERO, LARGEST};
+    for (int reset_edge = 1; reset_edge <= 4; reset_edge++) begin
       bus.delete();
-      push_case(MID_POSITIVE + i % 2);
+      push_case(first_cases[reset_edge - 1]);
       push_write(CTRL, START);
       run_bus();
-      hclk_cycles(gaps[i]);
+      hclk_cycles(reset_edge - 1);
       bus_reset(AHB_RESET_CYCLES);
       read_status(status);
       if ((status & ~(SYNTH | SET_VALID)) !== 32'h0)
-        fail($sformatf("hresetn %0d cycles after START: STATUS is %s", gaps[i], hex(status)));
+        fail($sformatf("hresetn at edge %0d after START: STATUS is %s", reset_edge, hex(status)));
       started = (status & SYNTH) != 0;
       for (int n = 0; n < 8 && !started; n++) begin
         read_status(status);
         started = (status & SYNTH) != 0;
       end
-      if (gaps[i] > 0 && !started)
-        fail($sformatf("hresetn %0d cycles after START: the update did not run", gaps[i]));
+      if (reset_edge > 1 && !started)
+        fail($sformatf("hresetn at edge %0d after START: the update did not run", reset_edge));
       if (started) begin
         request_t request;
-        request.index       = MID_POSITIVE + i % 2;
+        request.index       = first_cases[reset_edge - 1];
         request.start_cycle = 0;
         request.measure     = 1'b0;
         pending.push_back(request);
@@ -1594,6 +1847,7 @@ module cdcs_tb;
       end
       expect_quiet(3, "after hresetn in the handshake");
       expect_status(ALL, SET_VALID, "after hresetn in the handshake");
+      full_update(second_cases[reset_edge - 1]);
     end
 
     // hresetn in mid-update: the update carries on
@@ -1814,6 +2068,32 @@ module cdcs_tb;
   // Run: eq_block_start
   // ==========================================================================
 
+  // A whole update with strobes placed by edge_patterns. Each step must be
+  // released by the first strobe after N: N + 1 or N + 2 where the pattern
+  // has one, else N + 20.
+  task automatic directed_update(int index);
+    int expected [RELEASE_GAP + 1];
+
+    foreach (expected[i]) begin
+      expected[i]      = 0;
+      tail_releases[i] = 0;
+    end
+    for (int s = 1; s < STEPS; s++)
+      if (edge_patterns[s][EDGE_OFFSET + 1])
+        expected[1]++;
+      else if (edge_patterns[s][EDGE_OFFSET + 2])
+        expected[2]++;
+      else
+        expected[RELEASE_GAP]++;
+    full_update(index);
+    note($sformatf("directed strobes to %s: %0d steps released at N+1, %0d at N+2 and %0d at N+%0d",
+                   case_name[index], tail_releases[1], tail_releases[2], tail_releases[RELEASE_GAP], RELEASE_GAP));
+    foreach (expected[i])
+      if (tail_releases[i] != expected[i])
+        fail($sformatf("directed strobes to %s: %0d steps released at N+%0d, expected %0d",
+                       case_name[index], tail_releases[i], i, expected[i]));
+  endtask
+
   task automatic run_strobes();
     // Strobes during the synthesis are ignored, and the first step needs none
     request_update(TYPICAL);
@@ -1826,6 +2106,7 @@ module cdcs_tb;
     wait_status(DONE, DONE, 20, 0, "DONE");
     clear_flags(DONE);
     wait_fades_done(1, FADE_LIMIT, "fade to typical");
+    wait_status(FADING | SET_VALID, SET_VALID, 10, 0, "the swap after a strobe at N+1");
 
     // Strobes inside each step are ignored, also on the edge that takes the
     // last beat; the strobe that counts comes 2 to 23 cycles after the step
@@ -1870,6 +2151,83 @@ module cdcs_tb;
       dsp_cycles(200);
     end
     expect_quiet(3, "strobes with no fade");
+
+    // One-cycle strobes at N - 2 to N + 2 around the edge N at which beat 127
+    // transfers, each offset in three steps. Only a strobe after N releases
+    // the next step. A step left waiting gets its strobe at N + 20, by which
+    // time a release by an earlier strobe would have shown its first beat.
+    for (int s = 0; s <= STEPS; s++) begin
+      strobe_delays[s]  = s < STEPS ? RELEASE_GAP : 0;
+      strobe_lengths[s] = 0;
+      edge_patterns[s]  = s > 0 && s < STEPS ? 5'b00001 << ((s - 1) % 5) : 5'b00000;
+    end
+    directed_update(MID_POSITIVE);
+
+    // The same with coef_ready low for 1 to 6 cycles ahead of beat 127, so
+    // that N comes late, and with runs of strobes that span N
+    edge_patterns = '{5'b00000, 5'b00001, 5'b00010, 5'b00100, 5'b01000, 5'b10000, 5'b00111, 5'b01100, 5'b11111,
+                      5'b00110, 5'b00001, 5'b00010, 5'b00100, 5'b01000, 5'b10000, 5'b11111, 5'b00000};
+    for (int s = 1; s < STEPS; s++)
+      tail_stalls[s] = 1 + s % 6;
+    directed_update(MID_NEGATIVE);
+
+    for (int s = 0; s <= STEPS; s++) begin
+      strobe_delays[s] = 0;
+      edge_patterns[s] = 5'b00000;
+      tail_stalls[s]   = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: coef_ready that waits for coef_valid
+  // ==========================================================================
+
+  // An update taken by an equalizer that raises coef_ready only after it has
+  // seen coef_valid. A link that waits for coef_ready before it offers a beat
+  // hangs here, so the wait for the first beat is bounded.
+  task automatic ready_after_valid_update(int index, output bit hung);
+    logic [31:0] status;
+    int          started;
+    int          finished;
+
+    hung     = 1'b0;
+    started  = fades_started;
+    finished = fades_done;
+    if (coef_ready !== 1'b0 || link_state != LINK_IDLE)
+      fail($sformatf("the update to %s did not begin with coef_ready low and the link idle", case_name[index]));
+    request_update(index);
+    for (int n = 0; fades_started == started && n < UPDATE_LIMIT; n++)
+      @(posedge dsp_clock);
+    if (fades_started == started) begin
+      read_status(status);
+      fail($sformatf("the link hung: no beat of the update to %s within %0d clk_dsp cycles of START, with coef_ready low until coef_valid is seen (STATUS %s)",
+                     case_name[index], UPDATE_LIMIT, hex(status)));
+      hung = 1'b1;
+      return;
+    end
+    finish_update(index, started, finished);
+    hung = fades_done == finished;
+  endtask
+
+  task automatic run_ready_after_valid();
+    bit hung;
+
+    // coef_ready is coef_valid one cycle late: step 16 alone, then all 16
+    ready_mode = READY_AFTER_VALID;
+    dsp_cycles(4);
+    ready_after_valid_update(TYPICAL, hung);
+    if (!hung)
+      ready_after_valid_update(DELAY_QUARTER, hung);
+
+    // One beat at a time: coef_ready rises the cycle after coef_valid is
+    // seen and falls after every transfer
+    ready_mode = READY_ONE_BEAT;
+    dsp_cycles(4);
+    if (!hung)
+      ready_after_valid_update(MID_NEGATIVE, hung);
+    ready_mode = READY_HIGH;
+    if (!hung && (fades_done != 3 || steps_done != 1 + 2 * STEPS))
+      fail($sformatf("the run made %0d fades and %0d steps, expected 3 and %0d", fades_done, steps_done, 1 + 2 * STEPS));
   endtask
 
   // ==========================================================================
@@ -1939,6 +2297,17 @@ module cdcs_tb;
     beat_stalled     = 1'b0;
     step_first_cycle = 0;
     step_ready_high  = 1'b0;
+    valid_seen       = 1'b0;
+    ready_seen       = 1'b0;
+    link_gap         = 0;
+    last_beat_edge   = 0;
+    last_strobe_edge = 0;
+    release_edge     = 0;
+    tail_pattern     = '0;
+    tail_stall       = 0;
+    tail_edge        = 0;
+    foreach (tail_releases[i])
+      tail_releases[i] = 0;
     dsp_cycle        = 0;
     dsp_low_edges    = 0;
     dsp_known        = 1'b0;
@@ -1947,6 +2316,7 @@ module cdcs_tb;
     steps_done       = 0;
     beats_done       = 0;
     reset_fall_time  = 0.0;
+    reset_rise_time  = 0.0;
     update_cycles_last = 0;
     update_cycles_max  = 0;
     step_cycles_max  = 0;
@@ -1957,6 +2327,8 @@ module cdcs_tb;
     for (int s = 0; s <= STEPS; s++) begin
       strobe_delays[s]  = 0;
       strobe_lengths[s] = 0;
+      edge_patterns[s]  = '0;
+      tail_stalls[s]    = 0;
     end
     strobe_left      = 0;
     release_wait     = 0;
@@ -2036,17 +2408,18 @@ module cdcs_tb;
     join_none
 
     case (test)
-      "workload":   watchdog = 100_000.0;
-      "registers":  watchdog = 60_000.0;
-      "stalls":     watchdog = 120_000.0;
-      "reset_dsp":  watchdog = 250_000.0;
-      "reset_bus":  watchdog = 250_000.0;
-      "reset_both": watchdog = 150_000.0;
-      "fade_start": watchdog = 150_000.0;
-      "strobes":    watchdog = 80_000.0;
-      "extremes":   watchdog = 100_000.0;
-      "scan_clock": watchdog = 250_000.0;
-      default:      watchdog = 1_000.0;
+      "workload":          watchdog = 100_000.0;
+      "registers":         watchdog = 60_000.0;
+      "stalls":            watchdog = 120_000.0;
+      "reset_dsp":         watchdog = 400_000.0;
+      "reset_bus":         watchdog = 300_000.0;
+      "reset_both":        watchdog = 150_000.0;
+      "fade_start":        watchdog = 150_000.0;
+      "strobes":           watchdog = 80_000.0;
+      "extremes":          watchdog = 100_000.0;
+      "scan_clock":        watchdog = 250_000.0;
+      "ready_after_valid": watchdog = 100_000.0;
+      default:             watchdog = 1_000.0;
     endcase
     fork
       begin
@@ -2060,17 +2433,18 @@ module cdcs_tb;
     power_on();
 
     case (test)
-      "workload":   run_workload();
-      "registers":  run_registers();
-      "stalls":     run_stalls();
-      "reset_dsp":  run_reset_dsp();
-      "reset_bus":  run_reset_bus();
-      "reset_both": run_reset_both();
-      "fade_start": run_fade_start();
-      "strobes":    run_strobes();
-      "extremes":   run_extremes();
-      "scan_clock": run_scan_clock();
-      default:      fail({"unknown test ", test});
+      "workload":          run_workload();
+      "registers":         run_registers();
+      "stalls":            run_stalls();
+      "reset_dsp":         run_reset_dsp();
+      "reset_bus":         run_reset_bus();
+      "reset_both":        run_reset_both();
+      "fade_start":        run_fade_start();
+      "strobes":           run_strobes();
+      "extremes":          run_extremes();
+      "scan_clock":        run_scan_clock();
+      "ready_after_valid": run_ready_after_valid();
+      default:             fail({"unknown test ", test});
     endcase
 
     hclk_cycles(10);
@@ -2086,6 +2460,9 @@ module cdcs_tb;
 
   always @(negedge rst_dsp_n)
     reset_fall_time = $realtime;
+
+  always @(posedge rst_dsp_n)
+    reset_rise_time = $realtime;
 
   // hresetn: outputs at their reset values from the second edge on
   always @(posedge bus_clock) begin : bus_monitor
