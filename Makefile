@@ -289,7 +289,7 @@ function:
 .PHONY: signoff
 signoff: finish
 	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
-	$(MAKE) check-floorplan layout-checks fourstate scan-sim routed-eqcheck || status=1; \
+	$(MAKE) check-floorplan layout-checks fourstate reset-sync scan-sim routed-eqcheck views || status=1; \
 	exit $$status
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply

@@ -47,9 +47,11 @@ The plan has two scheduled offsets, listed in the table below.
 The macros' clock pins are disconnected before the tree is built, so the tree
 builder balances the registers alone. A root buffer is then tapped on the
 trunk ahead of its last buffer, and the macros get a small tree of their own
-below it. The root buffer is sized until the mean macro arrival sits at
--60 ps at SS. The FF value follows from the same cells and wire, at about
-0.6 of the SS value, and is checked at its own corner. hclk gets 14 SLVT
+below it. The root buffer and any delay buffers behind it are chosen for
+the larger miss of the two corners, because the branch and the register tree
+do not scale alike from SS to FF. Sized at SS alone, a root that met -60 ps
+at SS left FF at about 0.85 of the SS value, outside its plan. A delay
+buffer is added only while no corner is late. hclk gets 14 SLVT
 buffers behind u_clock_mux_hclk so that its registers arrive with clk_dsp's,
 because in mode shift both trees carry clk_scan and a chain crosses between
 them at the bus port registers.
@@ -59,7 +61,7 @@ them at the bus port registers.
 
 The table gives the values measured on the routed and extracted layout by
 ``make skew-report`` (``flow/skew_report.tcl``), at SS and FF. They come from
-route 02 in the runs records (sign-off 02's layout).
+route 04 in the runs records (sign-off 03's layout).
 
 .. list-table::
    :header-rows: 1
@@ -70,42 +72,43 @@ route 02 in the runs records (sign-off 02's layout).
      - FF
      - Limit
    * - clk_dsp mean register arrival
-     - 316.3 ps
-     - 217.3 ps
+     - 307.3 ps
+     - 213.8 ps
      -
    * - clk_dsp insertion delay (latest register)
-     - 333.8 ps
-     - 233.7 ps
+     - 319.5 ps
+     - 225.0 ps
      - 380 ps
    * - clk_dsp skew among registers
-     - 35.0 ps
-     - 29.0 ps
+     - 26.9 ps
+     - 26.5 ps
      - 60 ps
    * - Macro offsets, 24 macros
-     - -60.7 to -54.3 ps
-     - -48.2 to -43.8 ps
+     - -57.4 to -53.8 ps
+     - -48.4 to -44.0 ps
      - -60 +- 15 (SS), -35 +- 15 (FF)
    * - clk_dsp port registers, worst of 518
-     - -8.0 ps
-     - -11.3 ps
+     - -6.9 ps
+     - +8.2 ps
      - 0 +- 15
    * - hclk port registers, worst of 166
-     - -2.3 ps
-     - -1.3 ps
+     - -2.0 ps
+     - -3.0 ps
      - 0 +- 15
    * - hclk skew
-     - 3.0 ps
-     - 1.8 ps
+     - 3.1 ps
+     - 4.4 ps
      -
 
-Every offset is within its tolerance. At FF the macros arrive 9 to 13 ps
-earlier than the plan's -35 ps, inside the 15 ps tolerance.
+Every offset is within its tolerance. The branch sits between the two plans:
+3 to 6 ps late at SS and 9 to 13 ps early at FF, so neither corner is more
+than 13 ps from its planned value.
 
 3. Hold Buffers
 ===============
 
 Hold buffers carry the instance names hold<N>, so ``make hold-area``
-(``flow/hold_area.tcl``) can count them. Route 02 has 1,645 hold buffers with
-134.9 um2, 0.83% of 16,303.5 um2 of standard cells (fill, taps and macros
+(``flow/hold_area.tcl``) can count them. Route 04 has 1,665 hold buffers with
+132.5 um2, 0.82% of 16,151.7 um2 of standard cells (fill, taps and macros
 excluded), against the budget of 7%. The plan had budgeted one buffer for
 each macro input, about 1.6%.
