@@ -31,6 +31,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 if {$view eq "abstract"} {
     read_db $routed_db
 
+    # The clock ports keep the signal type of the netlist, which the top's
+    # tree builder would not take for clocks.
+    set block [ord::get_db_block]
+    foreach port {clk_dsp hclk clk_scan} {
+        [$block findBTerm $port] setSigType CLOCK
+    }
+
     # The block's wiring and straps take every metal layer, so each layer in
     # use is closed over the whole block and the top routes round it.
     write_abstract_lef -bloat_occupied_layers $view_dir/cdcs.lef.tmp

@@ -108,8 +108,7 @@ to the top.
 * The timing views keep arcs to scan_out, which the func constraints cut,
   because the view writer passes by exceptions written with `-to`. Their
   minimum period for clk_dsp (709 ps at SS) reads higher than flat timing
-  (681 ps), and the cause is not traced. The LEF marks clk_dsp and hclk as
-  signal pins.
+  (681 ps), and the cause is not traced.
 * hresetn must assert and release synchronously to hclk (interface,
   section 2). A system that asserts it asynchronously, as AMBA allows, must
   synchronize it first.
