@@ -82,11 +82,14 @@ to the top.
 
 ## Open
 
-* Mutant survivors: the hclk reset-state synchronizer into clk_dsp (its
-  qualification is redundant with the request level, so no port shows it),
-  the cross-fade and lanes clock-gate enables stuck on (power only), an
-  exponent above 35 (unreachable, since the exponent stays near 14), and the
-  work memory's write-hit reset (believed unobservable, not proved).
+* Mutant survivors in sign-off 03 (27 of 30 and 18 of 20 caught, above the
+  limits): the cross-fade and lanes clock-gate enables stuck on (power only,
+  no port shows them), an exponent above 35 held off (unreachable, since the
+  exponent stays near 14), a constant 9 turned to 8 in the sequencer's word
+  mapping (equivalent, because the branch before it already takes
+  k = 9 - s, though sign-off did not prove it), and the exponent-update flag
+  set instead of cleared in reset (believed unobservable, because the first
+  pass of every update loads the exponent afresh, not proved).
 * Two faults of the request crossing are not seen by the top-level bench,
   because RTL simulation has no crossing delay: a snapshot cleared
   synchronously by hresetn, and an arming flag kept through a clk_dsp reset
