@@ -77,3 +77,9 @@ max = 13000
 [[goal]]
 figure = "bench_fade_step_cycles"
 max = 128
+
+# Outline fixed at RTL freeze: 206.928 x 268.920 um, 1:1.3 at 62% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 55648
