@@ -276,7 +276,7 @@ views-fails: $(VIEWS)/cdcs.lef
 .PHONY: ci model-test function
 
 ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
-    finish views views-fails layout-checks layout-checks-fail layout-signoff routed-eqcheck eqcheck-fails
+    finish views views-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
 
 model-test:
 	python3 -m pytest -q model
@@ -289,17 +289,17 @@ function:
 .PHONY: signoff
 signoff: finish
 	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
-	$(MAKE) check-floorplan layout-checks fourstate reset-sync scan-sim routed-eqcheck views || status=1; \
+	$(MAKE) check-floorplan layout-checks fourstate reset-sync scan-sim routed-equivalence views || status=1; \
 	exit $$status
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply
 # or an unrouted net fails here unless signoff/pending lists it.
-.PHONY: layout-signoff routed-eqcheck
+.PHONY: layout-signoff routed-equivalence
 layout-signoff: finish
 	$(SIGNOFF) run signoff/cdcs.toml --only size,structure,placement,macros,grid,routing,constrained,sdc,slack,electrical --out build/signoff/layout
 
-routed-eqcheck: finish
-	$(MAKE) eqcheck EQ_DB=$(ROUTE)/7_final.odb
+routed-equivalence: finish
+	$(MAKE) equivalence EQ_DB=$(ROUTE)/7_final.odb
 
 # ------------------------------------------------------------------------------
 # Equivalence with the RTL
@@ -307,15 +307,15 @@ routed-eqcheck: finish
 # The placed database by default. EQ_DB can name a routed database or netlist.
 EQ_DB ?= $(BUILD)/5_place.odb
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
-.PHONY: eqcheck eqcheck-fails
+.PHONY: equivalence equivalence-fails
 
-eqcheck: $(EQ_REFERENCE)/ref.v $(EQ_RUN)/in/net.v $(EQ_RUN)/job.yaml
+equivalence: $(EQ_REFERENCE)/ref.v $(EQ_RUN)/in/net.v $(EQ_RUN)/job.yaml
 	@$(call eq_check,$(EQ_RUN)); exit $$status
 
 # A netlist with one gate's inputs swapped must be proved different (exit 1).
-eqcheck-fails: $(EQ_REFERENCE)/ref.v $(EQ_DAMAGED)/in/net.v $(EQ_DAMAGED)/job.yaml
+equivalence-fails: $(EQ_REFERENCE)/ref.v $(EQ_DAMAGED)/in/net.v $(EQ_DAMAGED)/job.yaml
 	@$(call eq_check,$(EQ_DAMAGED)); \
 	if [ $$status -ne 1 ]; then echo "the damaged netlist was not proved different"; exit 1; fi
 

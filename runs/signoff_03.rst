@@ -61,4 +61,4 @@ The project's own checks on the same build passed: ``make check-floorplan``,
 ``layout-checks`` (insertion 319.5 / 225.0 ps, skew 26.9 / 26.5 ps, macro
 offsets -57.4 to -53.8 ps at SS and -48.4 to -44.0 ps at FF, hold buffers
 0.82%, SLVT 11.1%), ``fourstate``, ``reset-sync``, ``scan-sim``,
-``routed-eqcheck`` and ``views``.
+``routed-equivalence`` and ``views``.

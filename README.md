@@ -59,7 +59,7 @@ view, so paths through the macros are estimates.
 | Static drop per rail | 3% | 1.69% VDD, 1.55% VSS (11.8 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 03 |
 | Router violations, DRC, LVS | none | 0, 0 (stock markers only), LVS passed | sign-off 03 |
 | Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 03 routing, `make check-floorplan` |
-| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 03 equiv and rtl, `make routed-eqcheck` |
+| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 03 equiv and rtl, `make routed-equivalence` |
 | Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 03 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off 03 |
 | Power on the workload, TT | not limited | 269.3 mW | sign-off 03 |
@@ -130,7 +130,7 @@ committed.
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
-| `make eqcheck` | Equivalence of the placed netlist with the RTL (`EQ_DB` names another database) |
+| `make equivalence` | Equivalence of the placed netlist with the RTL (`EQ_DB` names another database) |
 | `make fourstate scan-sim` | Four-state reset simulation, scan shift through every chain |
 | `make reset-sync` | The clk_dsp reset changes only at a clock edge, within its edge counts (`reset-sync-fails` sees it reject an unaligned synchronizer) |
 | `make views` | LEF abstract and SS, TT and FF timing views of the routed block in `build/views/`, checked against the RTL's ports (`views-fails` sees the check reject bad views) |
