@@ -227,15 +227,16 @@ layout-checks-fail: $(ROUTE)/final.gds
 # ------------------------------------------------------------------------------
 # Views for the top level
 # ------------------------------------------------------------------------------
-# The views are read from the routed database as it stands, which is never
-# rebuilt here. One session writes the abstract and the parasitics, then one
-# session a corner writes its timing view, so make -j3 runs the corners side
-# by side.
+# The views are read from the routed database, so they follow the GDS that
+# finish writes beside it. One session writes the abstract, the netlists and
+# the parasitics, then one session a mode and corner writes its timing view.
 VIEWS       := build/views
-VIEW_LIBS   := $(VIEWS)/cdcs_ss.lib $(VIEWS)/cdcs_tt.lib $(VIEWS)/cdcs_ff.lib
-VIEW_INPUTS := $(ROUTE)/7_final.odb flow/views.tcl flow/settings.tcl
+VIEW_NAMES  := func_ss func_tt func_ff shift_ss shift_ff
+VIEW_LIBS   := $(VIEW_NAMES:%=$(VIEWS)/cdcs_%.lib)
+VIEW_INPUTS := $(ROUTE)/final.gds flow/views.tcl flow/settings.tcl
+VIEW_SDC    := $(SDC) constraints/cdcs_views.sdc
 
-.PHONY: views views-fails
+.PHONY: views views-fails views-compare
 
 define run_view
 	@mkdir -p $(VIEWS)/logs
@@ -248,26 +249,39 @@ endef
 views: $(VIEWS)/cdcs.lef $(VIEW_LIBS)
 	python3 flow/check_views.py rtl/cdcs.sv cdcs $^
 
-$(VIEWS)/cdcs.lef $(VIEWS)/cdcs.spef &: $(VIEW_INPUTS)
+$(VIEWS)/cdcs.lef $(VIEWS)/cdcs.v $(VIEWS)/cdcs_pg.v $(VIEWS)/cdcs.spef &: $(VIEW_INPUTS)
 	$(call run_view,abstract)
 
-$(VIEW_LIBS): $(VIEWS)/cdcs_%.lib: $(VIEWS)/cdcs.spef $(VIEW_INPUTS) constraints/cdcs_func.sdc
+$(VIEW_LIBS): $(VIEWS)/cdcs_%.lib: $(VIEWS)/cdcs.spef $(VIEW_INPUTS) $(VIEW_SDC)
 	$(call run_view,$*)
 
-# A LEF without one pin, one with a pin renamed and an empty Liberty view
-# must each fail the check, or the check is broken.
-views-fails: $(VIEWS)/cdcs.lef
+# Flat timing of each view's mode and corner at the view's table point.
+$(VIEWS)/compare/%.tsv: $(VIEWS)/cdcs_%.lib flow/compare_views.tcl
+	@mkdir -p $(VIEWS)/logs
+	env VIEW=$* $(LAYOUT) flow/compare_views.tcl > $(VIEWS)/logs/compare_$*.log 2>&1 || \
+	    { tail -20 $(VIEWS)/logs/compare_$*.log; exit 1; }
+
+$(VIEWS)/views_vs_flat.rpt: $(VIEW_NAMES:%=$(VIEWS)/compare/%.tsv) flow/compare_views.py
+	python3 flow/compare_views.py $@ $(foreach view,$(VIEW_NAMES),$(VIEWS)/cdcs_$(view).lib $(VIEWS)/compare/$(view).tsv)
+
+views-compare: $(VIEWS)/views_vs_flat.rpt
+
+# A LEF without one pin, one with a pin renamed, an empty Liberty view and a
+# func view with arcs to scan_out (the shift view under a func name) must
+# each fail the check, or the check is broken.
+views-fails: $(VIEWS)/cdcs.lef $(VIEWS)/cdcs_shift_ss.lib
 	@mkdir -p $(VIEWS)/bad
 	@sed '/^  PIN coef_data\[7\]$$/,/^  END coef_data\[7\]$$/d' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_missing.lef
 	@sed 's/^\(  [A-Z]* coef_data\)\[7\]$$/\1[512]/' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_renamed.lef
 	@: > $(VIEWS)/bad/empty.lib
+	@sed 's/^library (cdcs_shift_ss)/library (cdcs_func_ss)/' $(VIEWS)/cdcs_shift_ss.lib > $(VIEWS)/bad/func_scan_out.lib
 	@for input in $(VIEWS)/bad/pin_missing.lef $(VIEWS)/bad/pin_renamed.lef \
-	              "$(VIEWS)/cdcs.lef $(VIEWS)/bad/empty.lib"; do \
+	              "$(VIEWS)/cdcs.lef $(VIEWS)/bad/empty.lib" "$(VIEWS)/cdcs.lef $(VIEWS)/bad/func_scan_out.lib"; do \
 	    if python3 flow/check_views.py rtl/cdcs.sv cdcs $$input > $(VIEWS)/bad/check.log 2>&1; then \
 	        echo "check_views passed the bad input $$input"; exit 1; \
 	    fi; \
 	    echo "check_views rejects $$input:"; \
-	    grep "^FAIL" $(VIEWS)/bad/check.log; \
+	    grep -m 3 "^FAIL" $(VIEWS)/bad/check.log; \
 	done
 
 # ------------------------------------------------------------------------------

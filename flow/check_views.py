@@ -5,7 +5,10 @@
 
 Every port bit of TOP in RTL must be a pin of the LEF abstract and of each
 Liberty view, with the same direction, and no other signal pin may stand
-there. The LEF must also hold the supply pins VDD and VSS with shapes."""
+there. The LEF must also hold the supply pins VDD and VSS with shapes. A
+view's library is named TOP_MODE_CORNER. A func view may hold no arc to
+scan_out, which func cuts, and an SS or FF view must call its figures
+through the macros estimates in its comment."""
 
 import os
 import re
@@ -113,7 +116,7 @@ def lef_pins(path, top):
 # ------------------------------------------------------------------------------
 # Liberty pins
 # ------------------------------------------------------------------------------
-def liberty_pins(path, top):
+def liberty_pins(path, top, problems=None):
     text = re.sub(r"/\*.*?\*/", " ", read_text(path), flags=re.S)
     if text.count("{") != text.count("}"):
         raise ViewError(f"{path}: braces do not balance, the file is cut short")
@@ -124,11 +127,30 @@ def liberty_pins(path, top):
         raise ViewError(f"{path}: cell {top} has no timing arc")
 
     pins = {}
+    arcs = {}
     pattern = r'(?<!\w)pin\s*\(\s*"?([^")\s]+)"?\s*\)\s*{\s*(?:direction\s*:\s*(\w+)\s*;)?'
-    for found in re.finditer(pattern, text[cell.end():]):
+    found_pins = list(re.finditer(pattern, text[cell.end():]))
+    for index, found in enumerate(found_pins):
         if found.group(2) is None:
             raise ViewError(f"{path}: pin {found.group(1)} does not give its direction first")
         pins[found.group(1)] = found.group(2)
+        end = found_pins[index + 1].start() if index + 1 < len(found_pins) else len(text) - cell.end()
+        arcs[found.group(1)] = len(re.findall(r"\btiming\s*\(\s*\)", text[cell.end() + found.end():cell.end() + end]))
+
+    if problems is not None:
+        library = re.search(r'\blibrary\s*\(\s*"?(\w+)"?\s*\)', text)
+        name = library.group(1) if library else ""
+        view = re.fullmatch(rf"{top}_(func|shift)_(ss|tt|ff)", name)
+        if view is None:
+            problems.append(f"{path}: library '{name}' is not named {top}_MODE_CORNER")
+            return pins
+        mode, corner = view.groups()
+        if mode == "func":
+            for pin in sorted(name for name in arcs if name.startswith("scan_out") and arcs[name]):
+                problems.append(f"{path}: func view has {arcs[pin]} arcs to {pin}, which func cuts")
+        comment = re.search(r'\bcomment\s*:\s*"([^"]*)"', text)
+        if corner != "tt" and (comment is None or "estimate" not in comment.group(1)):
+            problems.append(f"{path}: {corner.upper()} view does not call the macros' figures estimates")
     return pins
 
 
@@ -181,7 +203,7 @@ def main(arguments):
 
     for library in libraries:
         try:
-            pins = liberty_pins(library, top)
+            pins = liberty_pins(library, top, problems)
             compare(library, ports, pins, problems)
             print(f"{library}: {len(pins)} pins")
         except ViewError as error:
