@@ -285,12 +285,98 @@ views-fails: $(VIEWS)/cdcs.lef $(VIEWS)/cdcs_shift_ss.lib
 	done
 
 # ------------------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------------------
+# build/handoff gathers what the top needs, with a manifest that names the
+# run, the commit and each file's checksum. HANDOFF_RUN names the run.
+HANDOFF         := build/handoff
+HANDOFF_RUN     ?= local-$(notdir $(CURDIR))
+HANDOFF_TIMING  := func_ss func_ff shift_ss shift_ff
+HANDOFF_REPORTS := $(HANDOFF_TIMING:%=$(HANDOFF)/reports/timing_%.rpt) \
+                   $(HANDOFF)/reports/skew.rpt $(HANDOFF)/reports/hold_area.rpt \
+                   $(HANDOFF)/reports/vt_share.rpt
+HANDOFF_COPIES  := $(HANDOFF)/database/cdcs.odb $(HANDOFF)/database/cdcs.def $(HANDOFF)/gds/cdcs.gds \
+                   $(HANDOFF)/lef/cdcs.lef $(HANDOFF)/netlist/cdcs.v $(HANDOFF)/netlist/cdcs_pg.v \
+                   $(HANDOFF)/spef/cdcs.spef $(VIEW_NAMES:%=$(HANDOFF)/lib/cdcs_%.lib) \
+                   $(HANDOFF)/reports/views_vs_flat.rpt
+
+.PHONY: handoff handoff-fails
+
+handoff: views $(HANDOFF_COPIES) $(HANDOFF_REPORTS)
+	python3 flow/manifest.py $(HANDOFF) $(HANDOFF_RUN)
+	python3 flow/check_handoff.py $(HANDOFF) rtl/cdcs.sv cdcs
+
+define copy_into
+	@mkdir -p $(dir $(1))
+	cp $(2) $(1).tmp && mv $(1).tmp $(1)
+endef
+
+$(HANDOFF)/database/cdcs.odb: $(ROUTE)/final.gds
+	$(call copy_into,$@,$(ROUTE)/7_final.odb)
+$(HANDOFF)/database/cdcs.def: $(ROUTE)/final.gds
+	$(call copy_into,$@,$(ROUTE)/final.def)
+$(HANDOFF)/gds/cdcs.gds: $(ROUTE)/final.gds
+	$(call copy_into,$@,$<)
+$(HANDOFF)/lef/cdcs.lef: $(VIEWS)/cdcs.lef
+	$(call copy_into,$@,$<)
+$(HANDOFF)/netlist/%.v: $(VIEWS)/%.v
+	$(call copy_into,$@,$<)
+$(HANDOFF)/spef/cdcs.spef: $(VIEWS)/cdcs.spef
+	$(call copy_into,$@,$<)
+$(HANDOFF)/lib/%.lib: $(VIEWS)/%.lib
+	$(call copy_into,$@,$<)
+$(HANDOFF)/reports/views_vs_flat.rpt: $(VIEWS)/views_vs_flat.rpt
+	$(call copy_into,$@,$<)
+
+# The SS session of each mode also writes that mode's constraints.
+$(HANDOFF)/reports/timing_%.rpt: $(VIEWS)/cdcs.spef $(VIEW_INPUTS) $(SDC) flow/handoff_reports.tcl
+	@mkdir -p $(VIEWS)/logs
+	@echo "handoff: timing $*"
+	@env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT) flow/handoff_reports.tcl \
+	    > $(VIEWS)/logs/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/timing_$*.log; exit 1; }
+
+$(HANDOFF)/reports/skew.rpt: $(ROUTE)/final.gds flow/skew_report.tcl flow/route_setup.tcl
+	@mkdir -p $(VIEWS)/logs $(dir $@)
+	$(LAYOUT) flow/skew_report.tcl > $(VIEWS)/logs/skew.log 2>&1 || { tail -20 $(VIEWS)/logs/skew.log; exit 1; }
+	$(call copy_into,$@,$(ROUTE)/reports/skew_7_final.rpt)
+
+$(HANDOFF)/reports/hold_area.rpt $(HANDOFF)/reports/vt_share.rpt: \
+    $(HANDOFF)/reports/%.rpt: $(ROUTE)/final.gds flow/%.tcl flow/route_setup.tcl
+	@mkdir -p $(VIEWS)/logs $(dir $@)
+	$(LAYOUT) flow/$*.tcl > $(VIEWS)/logs/$*.log 2>&1 || { tail -20 $(VIEWS)/logs/$*.log; exit 1; }
+	grep '^$*: ' $(VIEWS)/logs/$*.log > $@.tmp && mv $@.tmp $@
+
+# A set without one view, one whose manifest does not match a report and one
+# with a func view that has arcs to scan_out must each fail the check. The
+# bad sets share the good one's files by hard links, and every changed file
+# is written anew.
+handoff-fails: handoff
+	@rm -rf $(HANDOFF)_bad && mkdir -p $(HANDOFF)_bad
+	@cp -al $(HANDOFF) $(HANDOFF)_bad/view_missing
+	@rm $(HANDOFF)_bad/view_missing/lib/cdcs_shift_ff.lib
+	@cp -al $(HANDOFF) $(HANDOFF)_bad/checksum
+	@rm $(HANDOFF)_bad/checksum/reports/vt_share.rpt
+	@{ cat $(HANDOFF)/reports/vt_share.rpt; echo; } > $(HANDOFF)_bad/checksum/reports/vt_share.rpt
+	@cp -al $(HANDOFF) $(HANDOFF)_bad/func_scan_out
+	@rm $(HANDOFF)_bad/func_scan_out/lib/cdcs_func_ss.lib
+	@sed 's/^library (cdcs_shift_ss)/library (cdcs_func_ss)/' $(HANDOFF)/lib/cdcs_shift_ss.lib \
+	    > $(HANDOFF)_bad/func_scan_out/lib/cdcs_func_ss.lib
+	@python3 flow/manifest.py $(HANDOFF)_bad/func_scan_out $(HANDOFF_RUN) > /dev/null
+	@for input in view_missing checksum func_scan_out; do \
+	    if python3 flow/check_handoff.py $(HANDOFF)_bad/$$input rtl/cdcs.sv cdcs > $(HANDOFF)_bad/$$input.log 2>&1; then \
+	        echo "check_handoff passed the bad set $$input"; exit 1; \
+	    fi; \
+	    echo "check_handoff rejects $$input:"; \
+	    grep -m 3 "^FAIL" $(HANDOFF)_bad/$$input.log; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
 ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
-    finish views views-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
+    finish views views-fails handoff handoff-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
 
 model-test:
 	python3 -m pytest -q model
