@@ -540,7 +540,7 @@ def run_lane(seeds, cycles, step_every=1):
     return phases
 
 
-def chirp_lane_phases(disp, lanes=4):
+def chirp_lane_phases(disp, lanes=4, seed=quadratic_seed):
     # 48-bit phase of every bin as the pass 0 lanes produce it
     states = 2 if lanes == 2 else 1
     phases = [None] * POINTS
@@ -548,7 +548,7 @@ def chirp_lane_phases(disp, lanes=4):
         program = stride_program(sequence, states)
         if program is None:
             raise ValueError(f"lane {lane_index} of pass 0 has no stride program")
-        seeds = [quadratic_seed(disp, u0, d) for u0, d in program]
+        seeds = [seed(disp, u0, d) for u0, d in program]
         for f, phase in zip(sequence, run_lane(seeds, len(sequence))):
             phases[f % POINTS] = phase
     return phases
@@ -611,14 +611,14 @@ def next_shift(peak):
     return 0
 
 
-def butterfly(a_re, a_im, b_re, b_im, shift, twiddle=None, weights=None):
+def butterfly(a_re, a_im, b_re, b_im, shift, twiddle=None, weights=None, rounding=rshr):
     # twiddle = (cos, sin) or None for twiddle 1, weights = (wa, wb) in pass 11
 
     # pre-shift
-    a_re = rshr(a_re, shift)
-    a_im = rshr(a_im, shift)
-    b_re = rshr(b_re, shift)
-    b_im = rshr(b_im, shift)
+    a_re = rounding(a_re, shift)
+    a_im = rounding(a_im, shift)
+    b_re = rounding(b_re, shift)
+    b_im = rounding(b_im, shift)
 
     # twiddle
     if twiddle is None:
@@ -639,7 +639,7 @@ def butterfly(a_re, a_im, b_re, b_im, shift, twiddle=None, weights=None):
     return a_re + t_re, a_im + t_im, a_re - t_re, a_im - t_im
 
 
-def run_pass(pass_index, re, im, shift, weights=None):
+def run_pass(pass_index, re, im, shift, weights=None, rounding=rshr):
     stage = stage_of(pass_index)
     h = span(stage)
     groups = 1 << stage
@@ -658,7 +658,7 @@ def run_pass(pass_index, re, im, shift, weights=None):
 
     # butterflies
     out0_re, out0_im, out1_re, out1_im = butterfly(re[p], im[p], re[p + h], im[p + h],
-                                                   shift, twiddle, pair_weights)
+                                                   shift, twiddle, pair_weights, rounding)
     out_re = np.empty_like(re)
     out_im = np.empty_like(im)
     out_re[p] = out0_re
@@ -678,9 +678,9 @@ def commit_shift(exponent):
     return 19 - exponent
 
 
-def commit(z, exponent):
+def commit(z, exponent, rounding=rshr):
     k = commit_shift(exponent)
-    c = rshr(z, k) if k > 0 else z << (-k)
+    c = rounding(z, k) if k > 0 else z << (-k)
     return np.clip(c, COEF_MIN, COEF_MAX)
 
 
@@ -702,7 +702,9 @@ class Synthesis:
         return commit_shift(self.exponent)
 
 
-def synthesize(disp, flat, taper, lanes=4):
+def synthesize(disp, flat, taper, lanes=4, rounding=rshr):
+    # rounding stands in for rshr at the pre-shift and the commit, for tests
+    # that must see the accuracy bounds fail
     disp = int(disp) & PHASE_MASK
     flat = int(flat)
     taper = int(taper)
@@ -722,7 +724,7 @@ def synthesize(disp, flat, taper, lanes=4):
             order = np.array([bit_reverse(n, STAGES) for n in range(POINTS)])
             re, im = re[order], im[order]
         exponent += shift
-        re, im, peak = run_pass(pass_index, re, im, shift, weights)
+        re, im, peak = run_pass(pass_index, re, im, shift, weights, rounding)
         passes.append(PassResult(pass_index, shift, exponent, peak, re, im))
         shift = next_shift(peak)
 
@@ -730,7 +732,7 @@ def synthesize(disp, flat, taper, lanes=4):
     order = np.array([bit_reverse(k, STAGES) for k in range(POINTS)])
     z_re, z_im = re[order], im[order]
     return Synthesis(disp, flat, taper, exponent,
-                     commit(z_re, exponent), commit(z_im, exponent),
+                     commit(z_re, exponent, rounding), commit(z_im, exponent, rounding),
                      passes, weights, z_re, z_im)
 
 
