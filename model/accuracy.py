@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cdcs_model as model  # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES      = os.path.join(REPOSITORY, "tests", "cases")
 OUTPUT     = os.path.join(REPOSITORY, "build", "accuracy")
 
 # ------------------------------------------------------------------------------
@@ -59,6 +60,7 @@ def set_errors(disp, flat, taper, rounding=model.rshr):
 SEED             = 20261223
 RANDOM_SETTINGS  = 8000
 SMALL_DISP       = 4096
+SMALL_WINDOWS    = ((2047, 0), (600, 300), (1000, 100))
 SEARCH_START     = 24
 SEARCH_ROUNDS    = 6
 LOW_BINS         = 8
@@ -79,9 +81,25 @@ def corner_settings():
 
 
 def small_settings():
-    # every A up to SMALL_DISP in magnitude, whole window; the sine parts are
-    # then a few LSBs, and their rounding is far from random
-    return [(disp & model.PHASE_MASK, 2047, 0) for disp in range(-SMALL_DISP, SMALL_DISP + 1)]
+    # every A up to SMALL_DISP in magnitude, where the sine parts are only a
+    # few LSBs and their rounding is far from random
+    return [(disp & model.PHASE_MASK, flat, taper) for flat, taper in SMALL_WINDOWS
+            for disp in range(-SMALL_DISP, SMALL_DISP + 1)]
+
+
+def bench_settings():
+    # every case of the bench's lists, the saturating one included
+    settings = []
+    for name in ("cases.txt", "saturation.txt"):
+        with open(os.path.join(CASES, name)) as handle:
+            for line in handle:
+                if line.startswith("//") or not line.strip():
+                    continue
+                _, disp, flat, taper = line.split()
+                settings.append((int(disp, 16), int(flat), int(taper)))
+    if not settings:
+        raise RuntimeError(f"no bench cases in {CASES}")
+    return settings
 
 
 def random_dispersion(rng):
@@ -130,9 +148,22 @@ FIELDS = ("disp", "flat", "taper", "exponent", "exponent_11", "max", "max_bin",
           "max_part", "squares", "set_rms", "bin0", "low", "other", "saturated", "ideal_peak")
 
 
+def round_half_even(x, k):
+    if k == 0:
+        return x
+    half = 1 << (k - 1)
+    quotient = x >> k
+    rest = x & ((1 << k) - 1)
+    return quotient + ((rest > half) | ((rest == half) & (quotient & 1 == 1)))
+
+
+ROUNDINGS = {"half-up": model.rshr, "half-even": round_half_even}
+rounding = model.rshr
+
+
 def evaluate(setting):
     disp, flat, taper = setting
-    result = model.synthesize(disp, flat, taper)
+    result = model.synthesize(disp, flat, taper, rounding=rounding)
     reference = reference_parts(disp, flat, taper)
     error = part_errors(result, reference)
     size = np.abs(error)
@@ -158,10 +189,16 @@ def evaluate(setting):
     }
 
 
-def evaluate_all(settings, jobs):
+def use_rounding(name):
+    global rounding
+    rounding = ROUNDINGS[name]
+
+
+def evaluate_all(settings, jobs, rounding_name="half-up"):
+    use_rounding(rounding_name)
     if jobs == 1:
         return [evaluate(setting) for setting in settings]
-    with Pool(jobs) as pool:
+    with Pool(jobs, initializer=use_rounding, initargs=(rounding_name,)) as pool:
         return pool.map(evaluate, settings, chunksize=8)
 
 
@@ -178,7 +215,7 @@ def leaders(records, count):
     return front
 
 
-def search(records, rng, jobs, log):
+def search(records, rng, jobs, rounding_name, log):
     # greedy climb on max error from the worst dispersions
     seen = {(r["disp"], r["flat"], r["taper"]) for r in records}
     found = []
@@ -190,7 +227,7 @@ def search(records, rng, jobs, log):
                 if setting not in seen:
                     seen.add(setting)
                     candidates.append(setting)
-        results = evaluate_all(candidates, jobs)
+        results = evaluate_all(candidates, jobs, rounding_name)
         found.extend(results)
         best = max(r["max"] for r in results) if results else 0.0
         log(f"search round {round_index + 1}: {len(candidates)} settings, best {best:.2f} LSB")
@@ -292,6 +329,9 @@ def main(argv=None):
     parser.add_argument("--random", type=int, default=RANDOM_SETTINGS,
                         help="random settings after the corners")
     parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--rounding", choices=sorted(ROUNDINGS), default="half-up",
+                        help="pre-shift and commit rounding; half-even is a what-if, "
+                             "not the design")
     parser.add_argument("--out", default=OUTPUT, help="folder for the per-setting list")
     args = parser.parse_args(argv)
 
@@ -303,15 +343,16 @@ def main(argv=None):
         print(text, flush=True)
         lines.append(text)
 
+    bench = bench_settings()
     corners = corner_settings()
     small = small_settings()
     sample = random_settings(rng, args.random)
-    settings = list(dict.fromkeys(corners + small + sample))
-    log(f"sweep: {len(corners)} corner settings, {len(small)} small dispersions, "
-        f"{len(sample)} random settings ({len(settings)} distinct), seed {args.seed}, "
-        f"{args.jobs} processes")
-    records = evaluate_all(settings, args.jobs)
-    records += search(records, rng, args.jobs, log)
+    settings = list(dict.fromkeys(bench + corners + small + sample))
+    log(f"sweep: {len(bench)} bench cases, {len(corners)} corners, {len(small)} small "
+        f"dispersions, {len(sample)} random settings ({len(settings)} distinct), "
+        f"seed {args.seed}, rounding {args.rounding}, {args.jobs} processes")
+    records = evaluate_all(settings, args.jobs, args.rounding)
+    records += search(records, rng, args.jobs, args.rounding, log)
 
     log("")
     for line in table("by dispersion", region_rows(
