@@ -241,7 +241,8 @@ def search(records, rng, jobs, rounding_name, log):
 
 DISP_REGIONS = (
     ("A = 0",                    lambda m: m == 0),
-    ("0 < abs(A) < 2^24",        lambda m: 0 < m < 1 << 24),
+    ("0 < abs(A) <= 4,096",      lambda m: 0 < m <= SMALL_DISP),
+    ("4,096 < abs(A) < 2^24",    lambda m: SMALL_DISP < m < 1 << 24),
     ("2^24 <= abs(A) < 2^30",    lambda m: 1 << 24 <= m < 1 << 30),
     ("2^30 <= abs(A) < 2^36",    lambda m: 1 << 30 <= m < 1 << 36),
     ("2^36 <= abs(A) < 2^42",    lambda m: 1 << 36 <= m < 1 << 42),
@@ -363,7 +364,11 @@ def main(argv=None):
             records, WINDOW_REGIONS, lambda r: (r["flat"], r["taper"]))):
         log(line)
     log("")
-    for line in table("all", [("all settings", summary(records))]):
+    small_records = [r for r in records if magnitude_of(r["disp"]) <= SMALL_DISP]
+    large_records = [r for r in records if magnitude_of(r["disp"]) > SMALL_DISP]
+    for line in table("all", [("all settings", summary(records)),
+                              ("abs(A) <= 4,096", summary(small_records)),
+                              ("abs(A) > 4,096", summary(large_records))]):
         log(line)
     log("")
     exponents = sorted({r["exponent"] for r in records})
