@@ -10,6 +10,7 @@ import numpy as np
 import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import accuracy  # noqa: E402
 import cdcs_model as model  # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -19,11 +20,12 @@ CASES      = os.path.join(REPOSITORY, "tests", "cases")
 # Bounds
 # ------------------------------------------------------------------------------
 
-# Observed over 300 random settings: 13 LSB at bin 0, RMS 0.50 LSB. The peak
-# sits at the lowest bins because the round-half-up pre-shift adds a bias of
-# up to 1/4 LSB per point, which the window gathers into its main lobe.
-COEF_MAX_ERROR   = 16.0
-COEF_RMS_ERROR   = 0.75
+# The stated accuracy in Q1.14 LSBs, per part and as the RMS of one set
+# (specification, section 4.10). The reference's own rounding stays far
+# below 1e-6 LSB, so a part exactly at the bound is allowed that much.
+COEF_MAX_ERROR   = 17.0
+COEF_RMS_ERROR   = 0.52
+REFERENCE_NOISE  = 1e-6
 
 # Observed exhaustively over all 2^24 phases: 5.07 LSB, RMS 0.88 LSB
 CORDIC_MAX_ERROR = 6.0
@@ -46,25 +48,8 @@ DELAY_MAX_ERROR  = 0.01
 # Double-precision reference
 # ------------------------------------------------------------------------------
 
-def reference_window(flat, taper):
-    n = np.arange(model.POINTS)
-    u = np.abs(np.where(n < model.HALF, n, n - model.POINTS)).astype(float)
-    ramp = 0.5 * (1.0 + np.cos(np.pi * (u - flat) / max(taper, 1)))
-    return np.where(u < flat, 1.0, np.where(u >= flat + taper, 0.0, ramp))
-
-
-def reference_coefficients(disp, flat, taper):
-    phase = np.array([model.chirp_phase(disp, k) for k in range(model.POINTS)],
-                     dtype=float) / 2.0 ** 48
-    response = np.fft.ifft(np.exp(2j * np.pi * phase)) * model.POINTS
-    return np.fft.fft(response * reference_window(flat, taper)) / model.POINTS
-
-
-def coefficient_error(disp, flat, taper):
-    result = model.synthesize(disp, flat, taper)
-    ideal = reference_coefficients(disp, flat, taper) * model.COEF_ONE
-    error = np.concatenate([result.re - ideal.real, result.im - ideal.imag])
-    return result, error
+reference_window = accuracy.reference_window
+reference_coefficients = accuracy.reference_coefficients
 
 
 def float_transform(values, inverse):
@@ -83,23 +68,6 @@ def float_transform(values, inverse):
             x[p + h] = a - t
     return x
 
-
-ERROR_CASES = [
-    (0x000000000000, 1024,    0),
-    (0x000000A3D70A,  600,  300),
-    (0x7FFFFFFFFFFF,    0,    1),
-    (0x800000000000,  200,  824),
-    (0xFFFFFFF00000, 1024,    0),
-    (0x000640000000,  448,  256),
-    (0xFFFD80000000,  320,  384),
-    (0x000010000000,  400,  500),
-    (0xFFFF00000000,  300,  200),
-    (0x000123456789,  512,  256),
-    (0xFFFFFFFFF000,    0, 1024),
-    (0x0000FFFFFFFF,  900,  120),
-    (0x000003000000,  700,  200),
-    (0xFFFFFFFEBD64, 1032,  710),
-]
 
 # ------------------------------------------------------------------------------
 # Sine and cosine
@@ -187,16 +155,44 @@ def test_window_step():
 # Lanes
 # ------------------------------------------------------------------------------
 
-DISPERSIONS = [0x000000000000, 0x000000A3D70A, 0x7FFFFFFFFFFF, 0x800000000000,
-               0xFFFFFFF00000, 0x000640000000, 0xFFFFFFFFFFFF, 0x555555555555]
+# Every lane operation is an addition mod 2^48 of seeds that are A times an
+# integer, so a lane's phase is A times an integer fixed by the bin. A = 1
+# therefore decides exactness for every A, and the other values guard the
+# seed products' widths: each bit alone, the extremes and a random sample.
+DISPERSIONS = sorted({0x000000000000, 0x000000A3D70A, 0x7FFFFFFFFFFF, 0x800000000000,
+                      0xFFFFFFF00000, 0x000640000000, 0xFFFFFFFFFFFF, 0x555555555555,
+                      0xAAAAAAAAAAAA}
+                     | {1 << bit for bit in range(model.PHASE_BITS)}
+                     | {int(value) for value in
+                        np.random.default_rng(13).integers(0, 1 << 48, 16, dtype=np.int64)})
+
+
+def check_chirp_lanes(lanes, seed=model.quadratic_seed):
+    checked = 0
+    for disp in DISPERSIONS:
+        phases = model.chirp_lane_phases(disp, lanes, seed)
+        expected = [model.chirp_phase(disp, k) for k in range(model.POINTS)]
+        wrong = [k for k in range(model.POINTS) if phases[k] != expected[k]]
+        assert wrong == [], f"A {disp:012x}: {len(wrong)} bins wrong, first {wrong[0]}"
+        checked += len(phases)
+    return checked
+
+
+def perturbed_seed(disp, u0, d):
+    # delta2 one LSB high
+    phase0, delta0, delta2 = model.quadratic_seed(disp, u0, d)
+    return phase0, delta0, (delta2 + 1) & model.PHASE_MASK
 
 
 @pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
 def test_chirp_lanes_match_closed_form(lanes):
-    for disp in DISPERSIONS:
-        phases = model.chirp_lane_phases(disp, lanes)
-        expected = [model.chirp_phase(disp, k) for k in range(model.POINTS)]
-        assert phases == expected
+    assert check_chirp_lanes(lanes) == len(DISPERSIONS) * model.POINTS
+
+
+@pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
+def test_chirp_check_rejects_perturbed_seed(lanes):
+    with pytest.raises(AssertionError, match="bins wrong"):
+        check_chirp_lanes(lanes, perturbed_seed)
 
 
 @pytest.mark.parametrize("lanes", model.ACCEPTED_LANES)
@@ -371,24 +367,59 @@ def test_exponent_of_flat_set():
     assert model.coefficient_words(result) == [0x00004000] * model.POINTS
 
 
-def test_error_against_double():
-    worst = 0.0
-    squares = 0.0
-    count = 0
-    print()
-    for disp, flat, taper in ERROR_CASES:
-        result, error = coefficient_error(disp, flat, taper)
-        case_max = np.abs(error).max()
-        case_rms = math.sqrt(np.mean(error ** 2))
+# ------------------------------------------------------------------------------
+# Accuracy
+# ------------------------------------------------------------------------------
+
+# From accuracy sweep 01: the two worst dispersions, the worst set RMS, two
+# more sets at 13 LSB, A = -1 and the bench cases with the saturating one
+ACCURACY_CASES = [
+    (0x000000000070, 1361, 1699),
+    (0x000000000020, 1681,    0),
+    (0xFFFFFFFDC563, 1834, 2002),
+    (0xFFFFFFFEF85F, 1000,    1),
+    (0x00000001559F,  839,  595),
+    (0xFFFFFFFFFFFF, 2047,    0),
+    (0x000000A3D70A,  600,  300),
+    (0x7FFFFFFFFFFF,    0,    1),
+    (0x800000000000,  200,  824),
+    (0xFFFFFFF00000, 1024,    0),
+    (0x000640000000,  448,  256),
+    (0xFFFD80000000,  320,  384),
+    (0x000400000000,  300,  100),
+    (0xE440F90D7E6C,  802,    0),
+    (0x000000000000, 1024,    0),
+]
+
+
+def truncate(x, k):
+    return x >> k
+
+
+def accuracy_misses(cases, rounding=model.rshr):
+    misses = []
+    for disp, flat, taper in cases:
+        result, error = accuracy.set_errors(disp, flat, taper, rounding)
+        worst = np.abs(error).max()
+        rms = math.sqrt(np.mean(error ** 2))
         print(f"A {disp:012x} N1 {flat:4d} T {taper:4d}  E {result.exponent:2d}  "
-              f"max {case_max:6.2f} LSB  rms {case_rms:.3f} LSB")
-        worst = max(worst, case_max)
-        squares += np.sum(error ** 2)
-        count += error.size
-    rms = math.sqrt(squares / count)
-    print(f"all cases: max {worst:.2f} LSB, rms {rms:.3f} LSB (Q1.14)")
-    assert worst <= COEF_MAX_ERROR
-    assert rms <= COEF_RMS_ERROR
+              f"max {worst:6.2f} LSB  rms {rms:.3f} LSB")
+        if worst > COEF_MAX_ERROR + REFERENCE_NOISE or rms > COEF_RMS_ERROR:
+            misses.append((disp, flat, taper))
+    return misses
+
+
+def test_accuracy_within_stated_bounds():
+    print()
+    assert accuracy_misses(ACCURACY_CASES) == []
+
+
+def test_accuracy_check_rejects_truncation():
+    # floor instead of half up at the pre-shift and the commit
+    print()
+    misses = accuracy_misses(ACCURACY_CASES, truncate)
+    assert misses == [case for case in ACCURACY_CASES if case[0] != 0]
+
 
 # ------------------------------------------------------------------------------
 # Delay and commit format
