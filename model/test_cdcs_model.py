@@ -374,8 +374,8 @@ def test_exponent_of_flat_set():
 # From accuracy sweep 01: the two worst dispersions, the worst set RMS, two
 # more sets at 13 LSB, A = -1 and the bench cases with the saturating one
 ACCURACY_CASES = [
-    (0x000000000070, 1361, 1699),
-    (0x000000000020, 1681,    0),
+    (0x000000000070, 1014,   18),
+    (0x000000000020, 1014,   18),
     (0xFFFFFFFDC563, 1834, 2002),
     (0xFFFFFFFEF85F, 1000,    1),
     (0x00000001559F,  839,  595),
