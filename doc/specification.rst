@@ -559,6 +559,13 @@ Every component z of the pass 21 outputs is scaled by k = 19 - E. It becomes
 Q1.22 to Q1.14 change into the block exponent, so every committed set has the
 same Q1.14 format and no exponent is stored or sent. Window ripple can lift a
 part above 1.0 (1.17 with N1 = 64 and T = 1), which the format's range holds.
+A sharp window on a large dispersion can lift a part above 2.0, and the part
+then saturates. In the bench's saturating case (A = 0xE440F90D7E6C,
+N1 = 802, T = 0) the exact set reaches 2.018 at bin 0.
+
+The rounding of the commit itself moves a part by at most 1/2 LSB. Its
+half-up bias is 2^-(k+1) LSB on average (1/128 LSB at k = 6), which is
+negligible. The larger bias of the pre-shifts is described in section 4.10.
 
 4.9 Cross-fade blend
 --------------------
@@ -567,6 +574,100 @@ Step s sends, for every coefficient and each 16-bit part,
 ``c = old + (((new - old) s + 8) >>> 4)`` for s = 1 to 15, and ``c = new``
 by a select for s = 16. The difference has 17 bits. The result always lies
 between old and new, so it needs no saturation.
+
+4.10 Accuracy
+-------------
+
+The committed set is compared with the same synthesis in double precision.
+The reference takes the exact chirp phase A f(k)^2 mod 2^48, an exact
+inverse DFT, the window of section 4.7 with exact raised-cosine weights and
+an exact forward DFT scaled by 1/N. It is saturated to the coefficient range
+as the commit is. The error of a part is the committed value less the
+reference, in LSBs of Q1.14 (2^-14).
+
+The block meets the bounds below at every setting that the registers allow,
+that is, A over its whole 48-bit range and N1 and T each from 0 to 2,047
+(*Deodar-CDCS Interface*, section 4.2). The bounds do not depend on LANES,
+because the lanes' phases are exact and the passes do the same arithmetic at
+every lane count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Error
+     - Bound
+     - Accuracy sweep 01
+   * - Any part, any setting
+     - 17 LSB
+     - 17.00 LSB (A = 0x70, bin 0)
+   * - Any part, abs(A) > 4,096
+     - 13 LSB
+     - 13.00 LSB (bin 0)
+   * - Bins 8 to 2,047, abs(A) > 4,096
+     - 5 LSB
+     - 5.00 LSB
+   * - RMS over the 4,096 parts of one set
+     - 0.52 LSB
+     - 0.514 LSB
+   * - RMS over every part of the sweep
+     - not bounded
+     - 0.336 LSB
+
+The bounds are the worst cases found, not proved ones. Accuracy sweep 01 ran
+the model on 38,186 settings: the bench cases, a grid of corners, every A
+from -4,096 to 4,096 at three windows, 8,000 random settings and a local
+search around the worst. The model test
+``test_accuracy_within_stated_bounds`` holds the bounds on 15 of these
+settings, the worst ones included, and
+``test_accuracy_check_rejects_truncation`` shows that the same check fails
+when the pre-shift and the commit truncate instead of rounding.
+
+**Phase.** The 48-bit phase of every lane equals A f(k)^2 mod 2^48 exactly at
+all 2,048 bins, for every A and at 2, 4 and 8 lanes. Every lane operation is
+an addition mod 2^48 of seeds that are A times an integer, so the phase at a
+bin is A times an integer that depends only on the bin, and exactness at
+A = 1 gives it for every A. The model test
+``test_chirp_lanes_match_closed_form`` compares all 2,048 bins with the
+closed form for each of the 48 single-bit values of A, the extremes and 16
+random values, at each lane count.
+``test_chirp_check_rejects_perturbed_seed`` shows that the comparison fails
+when delta2 is 1 LSB high. The only phase error is
+the truncation to 24 bits at the sin/cos input (section 4.3).
+
+**Bias at the lowest bins.** Rounding half up is biased. A pre-shift by one
+bit (section 4.6) leaves an error of 0 on an even component and +1/2 LSB on
+an odd one, +1/4 LSB on average, and a shift by two bits leaves +1/8 LSB on
+average. Every pass with sh > 0 therefore adds an offset of about
+(1 + j) / 4 LSB of its own scale to all 2,048 points. The later stages keep
+the mean of the offset over the points and each later shift halves it, so
+when every inverse pass shifts, the offsets of passes 0 to 11 reach the
+window as about (1 + j) / 2 LSB of pass 11's scale. The window weights this
+offset and the forward transform sums it into bin 0, where each part is
+raised by about
+
+    S / 2 x 2^(E11 - 19) LSB,
+
+with S the sum of the window weights as fractions of 1.0 (at most 2,048) and
+E11 the block exponent after pass 11. The share of the offsets that varies
+over the points lands on bins 1 to 7, with up to 8 LSB in the sweep. The
+forward passes add little, because at E11 = 13 none of them shifts and at
+E11 = 12 at most one does. A spread time response has a smaller E11 and
+therefore a bias smaller by 2^(E11 - 13). With the whole window flat and
+E11 = 13 the estimate is 16 LSB. The sweep's worst is 13 LSB for
+abs(A) > 4,096, because the dropped bits are not all random.
+
+Where abs(A) is a few hundred or less, the sine parts of H(k) are only a few
+LSBs and many components of the inverse passes are 1. Rounding half up keeps
+such a component at 1 (``rshr(1, 1) = 1``), so it carries a whole LSB
+through every shift instead of a quarter. Of all A up to 4,096 in magnitude
+this lifts only A = 0x20 and A = 0x70 above 13 LSB, to 16 and 17 LSB in the
+imaginary part of bin 0 and 16 and 15 LSB in that of bin 1,024.
+
+The bias is open, and the RTL is not changed for it. Rounding half to even
+at the pre-shifts and the commit would remove it. In the model that lowers
+the worst error over the same sweep to 4.04 LSB, with at most 0.70 LSB at
+bin 0 (accuracy sweep 02, a what-if of the model only).
 
 5. Memories
 ===========
