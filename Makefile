@@ -271,6 +271,42 @@ views-fails: $(VIEWS)/cdcs.lef
 	done
 
 # ------------------------------------------------------------------------------
+# Integration tables
+# ------------------------------------------------------------------------------
+# doc/integration_tables.rst is committed. RUN names the run whose layout and
+# views the tables are read from, as in make integration-tables RUN='sign-off 04'.
+INTEGRATION_BAD := build/integration/bad
+INTEGRATION_SS  := $(VIEWS)/cdcs_ss.lib
+INTEGRATION_IN   = --def $(1) --lef $(VIEWS)/cdcs.lef --views $(2) $(VIEWS)/cdcs_tt.lib $(VIEWS)/cdcs_ff.lib \
+                   --chains $(BUILD)/scan_chains.txt
+
+.PHONY: integration-tables integration-tables-fails
+
+integration-tables: views
+	@test -n "$(RUN)" || { echo "integration-tables: name the run, as in RUN='sign-off 04'"; exit 1; }
+	python3 flow/integration_tables.py --run "$(RUN)" $(call INTEGRATION_IN,$(ROUTE)/final.def,$(INTEGRATION_SS)) --out doc
+
+# A pin moved off the die edge and an output without its clock-to-output arc
+# must each stop the tables, or the accounting is broken.
+integration-tables-fails: views
+	@mkdir -p $(INTEGRATION_BAD)
+	@sed -n '1,/^END BLOCKAGES/p' $(ROUTE)/final.def | \
+	    sed '/^    - coef_data\[7\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 100000 /' > $(INTEGRATION_BAD)/pin_inside.def
+	@echo "END DESIGN" >> $(INTEGRATION_BAD)/pin_inside.def
+	@sed '/pin("coef_valid")/,/^    }$$/ s/timing_type : rising_edge;/timing_type : falling_edge;/' \
+	    $(INTEGRATION_SS) > $(INTEGRATION_BAD)/cdcs_no_arc_ss.lib
+	@for input in "$(INTEGRATION_BAD)/pin_inside.def $(INTEGRATION_SS)" \
+	              "$(ROUTE)/final.def $(INTEGRATION_BAD)/cdcs_no_arc_ss.lib"; do \
+	    set -- $$input; \
+	    if python3 flow/integration_tables.py --run bad $(call INTEGRATION_IN,$$1,$$2) \
+	            --out $(INTEGRATION_BAD)/out > $(INTEGRATION_BAD)/tables.log 2>&1; then \
+	        echo "integration_tables passed the bad input $$input"; exit 1; \
+	    fi; \
+	    echo "integration_tables rejects $$input:"; \
+	    grep "^FAIL" $(INTEGRATION_BAD)/tables.log || { cat $(INTEGRATION_BAD)/tables.log; exit 1; }; \
+	done
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
