@@ -217,8 +217,8 @@ any orientation, so only the nets of their vias follow the mirror.
 
 The block was closed to a static drop of 3% on each rail on its own grid
 (*Deodar-CDCS Specification*, section 11). Sign-off's ir check measured it on
-the workload's power at TT, with the macros at 8 mW and 4 mW each and the
-feed points of section 4.2 as ideal sources. The top's drop down to the feed
+the workload's power at TT (0.70 V), with the feed points of section 4.2 as
+ideal sources. The top's drop down to the feed
 points adds to the block's own. Where the chip holds a cell of this block to
 3% from the top's supply, the top's grid may take only the rest, as derived
 below for sign-off 04.
@@ -232,17 +232,18 @@ below for sign-off 04.
      - Limit for the whole path
      - Left to the top's grid
    * - VDD
-     - [sign-off 04 pending]
+     - 1.69% (11.8 mV)
      - 3% (21.0 mV)
-     - [sign-off 04 pending]
+     - 1.31% (9.2 mV)
    * - VSS
-     - [sign-off 04 pending]
+     - 1.55% (10.8 mV)
      - 3% (21.0 mV)
-     - [sign-off 04 pending]
+     - 1.45% (10.2 mV)
 
-The block draws [sign-off 04 pending] mW at TT on the workload, so the top's
-grid must carry about [sign-off 04 pending] mA into the feed points of each
-instance.
+The block draws 269.3 mW at TT on the workload in sign-off 04, so the top's
+grid must carry about 385 mA into the feed points of each instance. Of that
+power, 222.8 mW is the macros', their Liberty power with 8 mW added to each
+256 x 128 macro and 4 mW to each 128 x 64 macro.
 
 5. Clocks
 =========
@@ -253,9 +254,12 @@ instance.
 clk_dsp (709 ps) enters at its north pin beside the keep-out and drives a
 trunk on M6 and M7 to the centre of the macro area, with the register tree
 below it (*Deodar-CDCS Specification*, section 10). Its arrival at the
-block's registers, midway between early and late, is listed below from
-``make skew-report`` on the layout of sign-off 04, counted from the edge at
-the clk_dsp pin. hclk's figures are listed with it.
+block's registers, midway between early and late and counted from the edge at
+the clk_dsp pin, is listed below with hclk's. The first two rows are the mean
+as the constraints take it for the port budgets, from sign-off 04's clocks
+check. The others come from ``make skew-report`` on the layout of
+sign-off 04, which uses the flow's own extraction and reads the mean about
+2 ps lower.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,15 @@ the clk_dsp pin. hclk's figures are listed with it.
      - SS
      - FF
      - Limit
-   * - clk_dsp mean register arrival
+   * - clk_dsp mean arrival of the port budgets
+     - 309.2 ps
+     - 215.9 ps
+     -
+   * - hclk mean arrival of the port budgets
+     - 299.3 ps
+     - 183.0 ps
+     -
+   * - clk_dsp mean register arrival, skew report
      - 307.3 ps
      - 213.8 ps
      -
@@ -281,7 +293,7 @@ the clk_dsp pin. hclk's figures are listed with it.
      - -6.9 ps
      - +8.2 ps
      - 0 +- 15 ps
-   * - hclk mean register arrival
+   * - hclk mean register arrival, skew report
      - 299.2 ps
      - 182.7 ps
      -
@@ -295,8 +307,8 @@ the clk_dsp pin. hclk's figures are listed with it.
      - 0 +- 15 ps
 
 The top balances its own clk_dsp sinks that exchange data with the block
-against the mean register arrival, 307.3 ps at SS and 213.8 ps at FF after
-the edge at the block's pin, because the port budgets count from that mean
+against the mean arrival of the port budgets, 309.2 ps at SS and 215.9 ps at
+FF after the edge at the block's pin, because the budgets count from it
 (section 6.1). The FF arrival is 0.70 of the SS one, so a top tree that scales
 differently between the corners must be balanced at both. The views give the
 shortest and longest paths from the pin into the tree as clock tree paths
@@ -312,14 +324,17 @@ is on that branch, so the top does not allow for it.
 ---------------------
 
 hclk (2,500 ps) is asynchronous to clk_dsp. Its tree of 14 SLVT buffers behind
-its clock mux brings its registers near clk_dsp's arrival, at 299.2 ps at SS
-and 182.7 ps at FF (section 5.1). The top balances its AHB-Lite manager
-against that mean arrival in the same way as for clk_dsp.
+its clock mux brings its registers near clk_dsp's arrival. The top balances
+its AHB-Lite manager against hclk's mean arrival of the port budgets,
+299.3 ps at SS and 183.0 ps at FF (section 5.1), in the same way as for
+clk_dsp.
 
 clk_scan (10,000 ps) is used only in mode shift. scan_mode at 1 makes both
 clock muxes select it, so it reaches every scan flop through the clk_dsp and
-hclk trees, and clk_dsp and hclk are ignored. The shift budgets of 4,000 ps
-leave the top free of any balancing for clk_scan.
+hclk trees, and clk_dsp and hclk are ignored. Its mean arrival at the
+registers is 376.1 ps at SS and 245.2 ps at FF in sign-off 04's clocks check.
+The shift budgets of 4,000 ps leave the top free of any balancing for
+clk_scan.
 
 6. Port Timing
 ==============
@@ -329,7 +344,7 @@ leave the top free of any balancing for clk_scan.
 
 The block was closed to the budgets below, which the func and shift
 constraints set. Each delay counts from the mean clock arrival at the block's
-port registers (section 5.1), so it is the share of the period left to the
+registers (section 5.1), so it is the share of the period left to the
 top's side of the path when the top's registers are balanced to that mean.
 Each input's minimum delay is 0, every input is driven by BUFx4_ASAP7_75t_L
 and every output drives 5 fF. Setup uncertainty is 21 ps on clk_dsp and 75 ps
@@ -451,9 +466,10 @@ Every path that starts or ends at a macro is therefore an estimate at SS and
 FF. These include the bank and work-buffer reads, the writes with their hold
 at the macro inputs, and the views' minimum period of clk_dsp.
 
-No port path passes through a macro, because every input is captured by a
-register and the link outputs, hreadyout, hresp and irq come straight from
-registers (*Deodar-CDCS Interface*, section 1). The port arcs of section 6.2
+No port path passes through a macro. Every input is captured by a register,
+the link outputs, hreadyout, hresp and irq come straight from registers
+(*Deodar-CDCS Interface*, section 1), and hrdata is read from the
+subordinate's registers, which hold no macro. The port arcs of section 6.2
 and the budgets of section 6.1 therefore do not rest on the macros' view. The
 drop of section 4.3 loads the macros with the fixed figures of 8 mW and 4 mW
-instead of a power view, so it is an estimate as well.
+on top of their typical view, so it is an estimate as well.
