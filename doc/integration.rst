@@ -218,10 +218,9 @@ any orientation, so only the nets of their vias follow the mirror.
 The block was closed to a static drop of 3% on each rail on its own grid
 (*Deodar-CDCS Specification*, section 11). Sign-off's ir check measured it on
 the workload's power at TT (0.70 V), with the feed points of section 4.2 as
-ideal sources. The top's drop down to the feed
-points adds to the block's own. Where the chip holds a cell of this block to
-3% from the top's supply, the top's grid may take only the rest, as derived
-below for sign-off 04.
+ideal sources. The top's drop down to the feed points adds to the block's
+own. Where the chip holds a cell of this block to 3% from the top's supply,
+the top's grid may take only the rest, as derived below for sign-off 04.
 
 .. list-table::
    :header-rows: 1
