@@ -266,16 +266,17 @@ $(VIEWS)/views_vs_flat.rpt: $(VIEW_NAMES:%=$(VIEWS)/compare/%.tsv) flow/compare_
 
 views-compare: $(VIEWS)/views_vs_flat.rpt
 
-# A LEF without one pin, one with a pin renamed, an empty Liberty view and a
-# func view with arcs to scan_out (the shift view under a func name) must
-# each fail the check, or the check is broken.
+# A LEF without one pin, one with a pin renamed, one without its symmetry,
+# an empty Liberty view and a func view with arcs to scan_out (the shift view
+# under a func name) must each fail the check, or the check is broken.
 views-fails: $(VIEWS)/cdcs.lef $(VIEWS)/cdcs_shift_ss.lib
 	@mkdir -p $(VIEWS)/bad
 	@sed '/^  PIN coef_data\[7\]$$/,/^  END coef_data\[7\]$$/d' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_missing.lef
 	@sed 's/^\(  [A-Z]* coef_data\)\[7\]$$/\1[512]/' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/pin_renamed.lef
+	@sed '/^  SYMMETRY /d' $(VIEWS)/cdcs.lef > $(VIEWS)/bad/no_symmetry.lef
 	@: > $(VIEWS)/bad/empty.lib
 	@sed 's/^library (cdcs_shift_ss)/library (cdcs_func_ss)/' $(VIEWS)/cdcs_shift_ss.lib > $(VIEWS)/bad/func_scan_out.lib
-	@for input in $(VIEWS)/bad/pin_missing.lef $(VIEWS)/bad/pin_renamed.lef \
+	@for input in $(VIEWS)/bad/pin_missing.lef $(VIEWS)/bad/pin_renamed.lef $(VIEWS)/bad/no_symmetry.lef \
 	              "$(VIEWS)/cdcs.lef $(VIEWS)/bad/empty.lib" "$(VIEWS)/cdcs.lef $(VIEWS)/bad/func_scan_out.lib"; do \
 	    if python3 flow/check_views.py rtl/cdcs.sv cdcs $$input > $(VIEWS)/bad/check.log 2>&1; then \
 	        echo "check_views passed the bad input $$input"; exit 1; \
@@ -376,8 +377,8 @@ handoff-fails: handoff
 # doc/integration_tables.rst is committed. RUN names the run whose layout and
 # views the tables are read from, as in make integration-tables RUN='sign-off 04'.
 INTEGRATION_BAD := build/integration/bad
-INTEGRATION_SS  := $(VIEWS)/cdcs_ss.lib
-INTEGRATION_IN   = --def $(1) --lef $(VIEWS)/cdcs.lef --views $(2) $(VIEWS)/cdcs_tt.lib $(VIEWS)/cdcs_ff.lib \
+INTEGRATION_SS  := $(VIEWS)/cdcs_func_ss.lib
+INTEGRATION_IN   = --def $(1) --lef $(VIEWS)/cdcs.lef --views $(2) $(VIEWS)/cdcs_func_tt.lib $(VIEWS)/cdcs_func_ff.lib \
                    --chains $(BUILD)/scan_chains.txt
 
 .PHONY: integration-tables integration-tables-fails
@@ -394,9 +395,9 @@ integration-tables-fails: views
 	    sed '/^    - coef_data\[7\] /,/FIXED/ s/FIXED ( [0-9]* /FIXED ( 100000 /' > $(INTEGRATION_BAD)/pin_inside.def
 	@echo "END DESIGN" >> $(INTEGRATION_BAD)/pin_inside.def
 	@sed '/pin("coef_valid")/,/^    }$$/ s/timing_type : rising_edge;/timing_type : falling_edge;/' \
-	    $(INTEGRATION_SS) > $(INTEGRATION_BAD)/cdcs_no_arc_ss.lib
+	    $(INTEGRATION_SS) > $(INTEGRATION_BAD)/cdcs_func_no_arc_ss.lib
 	@for input in "$(INTEGRATION_BAD)/pin_inside.def $(INTEGRATION_SS)" \
-	              "$(ROUTE)/final.def $(INTEGRATION_BAD)/cdcs_no_arc_ss.lib"; do \
+	              "$(ROUTE)/final.def $(INTEGRATION_BAD)/cdcs_func_no_arc_ss.lib"; do \
 	    set -- $$input; \
 	    if python3 flow/integration_tables.py --run bad $(call INTEGRATION_IN,$$1,$$2) \
 	            --out $(INTEGRATION_BAD)/out > $(INTEGRATION_BAD)/tables.log 2>&1; then \

@@ -18,8 +18,9 @@ link in clk_dsp. Function, ports and registers are specified in
 
 The block is handed over as its routed DEF, GDS and netlist, with the views
 that ``make views`` writes from the routed database: a LEF abstract, its
-extracted parasitics and one Liberty timing view for each of SS, TT and FF in
-mode func. The tables marked as generated below are written by
+extracted parasitics and Liberty timing views of mode func at SS, TT and FF
+and of mode shift at SS and FF. ``make handoff`` gathers them with the timing,
+skew, hold-buffer and SLVT reports and a manifest of checksums. The tables marked as generated below are written by
 ``make integration-tables`` from the routed DEF, the views and the scan
 stitching record, and name the run they were read from. Every port of the DEF
 stands in them, and the generator stops if one does not. All figures in this
@@ -46,8 +47,8 @@ and the block's own supply straps stop at the edges of the keep-out.
 2.2 Keep-out and neighbours
 ---------------------------
 
-The keep-out is left to the PLL's analog supply and loop filter. The top must
-place no cells and route no signals in it. clk_dsp enters on the north edge
+The keep-out holds no cells, rows, signal wires or supply straps of the
+block, and the top must place no cells and route no signals in it either. clk_dsp enters on the north edge
 at x = 36.012, 1.012 um east of the keep-out.
 
 The abstract closes M1 to M9 over the whole outline (section 3.4), so the top
@@ -57,9 +58,8 @@ the block the top may place cells and route signals up to the outline on
 every side. Each pin is a shape at the die edge on its own layer, and the
 top's wire reaches it from outside.
 
-Note that the abstract closes the keep-out too. The PLL's analog supply and
-loop filter can be placed there only once the abstract leaves the keep-out
-open, and until then the top's tools take it for part of the block.
+The abstract closes the keep-out on M1 to M9 as well, so the top's placer
+and router keep out of it without a blockage of their own.
 
 2.3 Orientation
 ---------------
@@ -73,9 +73,9 @@ block would turn its gates, its wires and its M4 and M5 pins across those
 directions.
 
 The orientation moves the keep-out, clk_dsp and the link with it, as listed
-below. The top chooses it for each instance so that the keep-out lies under
-that carrier's PLL analog supply and loop filter and the link edge faces that
-carrier's equalizer. The origin column gives the lower-left corner of the
+below. The top chooses it for each instance so that clk_dsp and the keep-out
+face that carrier's clock source and the link edge faces that carrier's
+equalizer. The origin column gives the lower-left corner of the
 placed instance modulo 0.048 um that puts every pin on the platform's M4 and
 M5 tracks (x or y = 0.012 + 0.048 k), because the die is 4,311 M5 pitches
 wide and 5,602.5 M4 pitches high.
@@ -115,10 +115,8 @@ wide and 5,602.5 M4 pitches high.
      - east
      - 0.024, 0
 
-The abstract states no SYMMETRY (section 3.4). A tool that takes the allowed
-orientations from the abstract will therefore keep the block at N, and a
-mirrored instance needs SYMMETRY X Y in the abstract or a placement that sets
-the orientation directly.
+The abstract states SYMMETRY X Y (section 3.4), so a placer that takes the
+allowed orientations from it may mirror the block about either axis.
 
 3. Pins
 =======
@@ -394,9 +392,13 @@ The Liberty views give the block's own side of these paths, counted from the
 edge at the block's clock pin, so their clock-to-output, setup and hold
 include the block's clock insertion. A setup below zero means that data may
 arrive after the edge at the pin, because the block's registers see that edge
-later. The views are for mode func only. Each was written in a session with
-only its own corner loaded and without the input driver of the constraints.
-Their arcs carry no derate, and clock uncertainty is left to the top. The
+later. The func views hold no arc to scan_in or scan_out, which func does
+not time, and the shift views time every port against clk_scan. Each view was
+written in a session with only its own mode and corner loaded and without the
+input driver of the constraints. Clock-to-output and clock tree arcs carry no
+derate, while setup and hold arcs keep the block's derates, and clock
+uncertainty is left to the top. The arcs through the macros at SS and FF rest
+on their typical view (section 9). The
 worst bit of each row is listed below (generated).
 
 .. include:: integration_tables.rst

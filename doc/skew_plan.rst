@@ -53,8 +53,8 @@ do not scale alike from SS to FF. Sized at SS alone, a root that met -60 ps
 at SS left FF at about 0.85 of the SS value, outside its plan. A delay
 buffer is added only while no corner is late. hclk gets 14 SLVT
 buffers behind u_clock_mux_hclk so that its registers arrive with clk_dsp's,
-because in mode shift both trees carry clk_scan and a chain crosses between
-them at the bus port registers.
+because in mode shift both trees carry clk_scan, so the paths between the two
+domains become paths of one clock. No scan chain crosses between them.
 
 2. Achieved Values
 ==================

@@ -94,6 +94,8 @@ def lef_pins(path, top):
     if macro is None:
         raise ViewError(f"{path}: no complete MACRO {top}")
     body = macro.group(1)
+    if not re.search(r"^\s*SYMMETRY\s+X\s+Y\s*;", body, flags=re.M):
+        raise ViewError(f"{path}: MACRO {top} does not allow mirroring (SYMMETRY X Y)")
 
     blocks = list(re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, flags=re.M | re.S))
     statements = re.findall(r"^\s*PIN\s", body, flags=re.M)

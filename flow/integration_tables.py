@@ -718,6 +718,7 @@ UNTIMED = {
     "scan_mode": "held at 0 in func",
     "scan_en": "held at 0 in func",
     "scan_in": "false path in func, timed in shift",
+    "scan_out": "false path in func, timed in shift",
     "htrans[0]": "not read, SEQ is taken as NONSEQ",
 }
 PORT_ORDER = ["clk_dsp", "coef_valid", "coef_last", "coef_data", "coef_ready", "eq_block_start",
@@ -725,7 +726,6 @@ PORT_ORDER = ["clk_dsp", "coef_valid", "coef_last", "coef_data", "coef_ready", "
               "hrdata", "hreadyout", "hresp", "irq", "rst_dsp_n", "clk_scan", "scan_mode", "scan_en",
               "scan_in", "scan_out"]
 NOTES = {
-    "scan_out": "cut in func, the view keeps the arc",
     "rst_dsp_n": "the 709 ps bound on the asynchronous reset",
 }
 

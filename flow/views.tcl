@@ -44,6 +44,18 @@ if {$view eq "abstract"} {
     # use is closed over the whole block and the top routes round it.
     write_abstract_lef -bloat_occupied_layers $view_dir/cdcs.lef.tmp
 
+    # The writer states no symmetry, and a placer then keeps the block at N.
+    # Both instances may be mirrored about either axis (datasheet, section 2.3).
+    set file [open $view_dir/cdcs.lef.tmp]
+    set lef [read $file]
+    close $file
+    if {![regsub {(\n  SIZE [^\n]*;\n)} $lef "\\1  SYMMETRY X Y ;\n" lef]} {
+        error "views: no SIZE line in the abstract"
+    }
+    set file [open $view_dir/cdcs.lef.tmp w]
+    puts -nonewline $file $lef
+    close $file
+
     write_verilog $view_dir/cdcs.v.tmp
     write_verilog -include_pwr_gnd $view_dir/cdcs_pg.v.tmp
 
