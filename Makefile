@@ -413,7 +413,7 @@ integration-tables-fails: views
 .PHONY: ci model-test function
 
 ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
-    finish views views-fails handoff handoff-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
+    finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
 
 model-test:
 	python3 -m pytest -q model
