@@ -510,6 +510,26 @@ coef_valid rises within 12 clk_dsp edges. The strobe register, the step
 control and the six-cycle pipeline take about nine of them. The first step of
 an update starts when its commit ends, without a strobe.
 
+6.3 Between fades
+-----------------
+
+coef_data holds its value between fades, because the cross-fade clock is
+stopped (*Deodar-CDCS Specification*, section 3.6). With scan_en at 0 it does
+not change at any clk_dsp edge in the span listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Held from
+     - Held until
+   * - the second edge after the one at which the strobe that ends step 16
+       is sampled
+     - the fifth edge before the one at which coef_valid rises for the
+       first beat of the next fade
+   * - the sixth edge after rst_dsp_n rises
+     - the same
+
 7. Block-Start Strobe
 =====================
 
@@ -566,7 +586,8 @@ section 7.2. The outputs during reset are listed below.
      - 0 from the fourth clk_dsp edge after rst_dsp_n falls until a fade
        starts after the release
    * - coef_data
-     - not defined while coef_valid is 0
+     - not defined until the sixth clk_dsp edge after rst_dsp_n rises, then
+       held until a fade starts (section 6.3)
 
 No port accepts a transfer while the logic behind it is in reset. The
 AHB-Lite subordinate takes no transfer while hresetn is 0, and the link and

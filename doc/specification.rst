@@ -316,8 +316,38 @@ output with the buffer read by it.
 
 Three clock gates (cdcs_clock_gate on ICG cells, test enable scan_en) stop
 the lanes with their sin/cos units, the engine (butterflies and work-buffer
-pin registers) and the cross-fade between updates. The 24 macros are clocked
-from ungated clk_dsp.
+pin registers) and the cross-fade unit. The 24 macros are clocked from
+ungated clk_dsp. Each enable is formed from clk_dsp registers, and the
+synchronized reset is ORed into all three, so every gated clock runs during a
+clk_dsp reset. With scan_en at 0 the gated clocks run as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Gated clock
+     - Runs
+     - Stopped
+   * - lanes, engine
+     - from the edge after the sequencer takes START to the edge at which
+       the commit ends (update_done rises)
+     - between syntheses, and in a commit wait from seven cycles after the
+       previous pass has drained until the fade ends
+   * - cross-fade
+     - from the edge after the commit ends to the edge after the one at
+       which the strobe that ends step 16 is sampled
+     - between fades
+
+The lanes and the engine share one enable. The lanes only load or step while
+the engine runs, and only the engine reads them, so their gate changes
+nothing at the ports.
+
+The stopped cross-fade clock holds coef_data. coef_data does not change at
+any clk_dsp edge from the second edge after the one at which the strobe that
+ends step 16 is sampled, or from the sixth edge after rst_dsp_n rises. It
+changes again at the earliest at the fourth edge before the one at which
+coef_valid rises for the first beat of the next fade, as the pipeline that
+the commit restarts fills. The testbench checks this rule in every run.
 
 Cells are LVT by default. SLVT is used for the recursion loop and the read
 paths, on at most 25% of cells, and RVT where slack allows.

@@ -68,6 +68,11 @@ module cdcs_tb;
   localparam int  DSP_RESET_EDGES  = 5;
   localparam int  DSP_RESET_READS  = 18;
 
+  // coef_data between fades, in clk_dsp edges
+  localparam int  HOLD_AFTER_STROBE = 2;
+  localparam int  HOLD_AFTER_RESET  = 6;
+  localparam int  HOLD_LEAD         = 4;
+
   // Error reporting
   localparam int ERROR_PRINTS = 25;
   localparam int ERROR_STOP   = 60;
@@ -346,6 +351,14 @@ module cdcs_tb;
   longint       last_strobe_edge;
   longint       release_edge;
 
+  // coef_data held between fades
+  bit           hold_armed;
+  longint       hold_from;
+  longint       hold_change;
+  logic [511:0] hold_data;
+  int           holds_checked;
+  int           dsp_high_edges;
+
   // Counters for the sequences
   longint       dsp_cycle;
   int           dsp_low_edges;
@@ -418,6 +431,42 @@ module cdcs_tb;
     pending.delete();
   endfunction
 
+  // The cross-fade clock stops between fades, so coef_data keeps the value
+  // that it had when the last fade ended or the reset released. Its pipeline
+  // restarts at the commit and may change coef_data at the HOLD_LEAD edges
+  // before the first beat, which is only known once coef_valid rises.
+  function automatic void hold_arm(longint from);
+    hold_armed  = 1'b1;
+    hold_from   = from;
+    hold_change = 0;
+  endfunction
+
+  function automatic void hold_sample(logic [511:0] data);
+    if (!hold_armed || dsp_cycle < hold_from)
+      return;
+    if (dsp_cycle == hold_from)
+      hold_data = data;
+    else if (hold_change == 0 && data !== hold_data)
+      hold_change = dsp_cycle;
+  endfunction
+
+  function automatic void hold_end();
+    if (!hold_armed)
+      return;
+    if (hold_change != 0 && hold_change < dsp_cycle - HOLD_LEAD)
+      fail($sformatf("coef_data changed %0d clk_dsp edges before the first beat of a fade, with no fade running",
+                     dsp_cycle - hold_change));
+    holds_checked++;
+    hold_armed = 1'b0;
+  endfunction
+
+  function automatic void hold_close();
+    if (hold_armed && hold_change != 0)
+      fail($sformatf("coef_data changed at clk_dsp edge %0d with no fade running, and no fade followed", hold_change));
+    if (fades_started > 0 && holds_checked == 0)
+      fail("no hold of coef_data between fades was checked");
+  endfunction
+
   function automatic void begin_fade();
     request_t request;
     request          = pending.pop_front();
@@ -428,6 +477,7 @@ module cdcs_tb;
     link_state       = LINK_SEND;
     strobe_beat_done = -1;
     fades_started++;
+    hold_end();
     if (request.measure) begin
       update_cycles_last = int'(dsp_cycle - 1) - request.start_cycle;
       if (update_cycles_last > update_cycles_max)
@@ -502,6 +552,7 @@ module cdcs_tb;
       set_valid_model = 1'b1;
       link_state      = LINK_IDLE;
       fades_done++;
+      hold_arm(dsp_cycle + HOLD_AFTER_STROBE);
     end else begin
       fade_step++;
       beat             = 0;
@@ -700,6 +751,8 @@ module cdcs_tb;
 
     if (rst_dsp_n !== 1'b1) begin
       dsp_low_edges++;
+      dsp_high_edges = 0;
+      hold_armed     = 1'b0;
       if (dsp_low_edges >= 17)
         dsp_known = 1'b1;
       if (dsp_known && dsp_low_edges <= RESET_BEAT_EDGES) begin
@@ -712,8 +765,13 @@ module cdcs_tb;
       end
     end else begin
       dsp_low_edges = 0;
-      if (dsp_known)
+      dsp_high_edges++;
+      if (dsp_known && dsp_high_edges == HOLD_AFTER_RESET && link_state == LINK_IDLE)
+        hold_arm(dsp_cycle);
+      if (dsp_known) begin
+        hold_sample(data);
         link_check(valid, ready, last, strobe, data);
+      end
     end
     if (dsp_known && strobe === 1'b1)
       last_strobe_edge = dsp_cycle;
@@ -2310,7 +2368,13 @@ module cdcs_tb;
       tail_releases[i] = 0;
     dsp_cycle        = 0;
     dsp_low_edges    = 0;
+    dsp_high_edges   = 0;
     dsp_known        = 1'b0;
+    hold_armed       = 1'b0;
+    hold_from        = 0;
+    hold_change      = 0;
+    hold_data        = '0;
+    holds_checked    = 0;
     fades_started    = 0;
     fades_done       = 0;
     steps_done       = 0;
@@ -2449,6 +2513,8 @@ module cdcs_tb;
 
     hclk_cycles(10);
     note($sformatf("%0d fades, %0d steps and %0d beats checked", fades_done, steps_done, beats_done));
+    note($sformatf("coef_data held between fades %0d times", holds_checked));
+    hold_close();
     if (pending.size() != 0 || link_state != LINK_IDLE)
       fail("the run ended with an update or fade outstanding");
     if (errors == 0)
