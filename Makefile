@@ -410,3 +410,25 @@ scan-sim: $(SCAN_OUT)/cells.v
 	    grep -m 20 'ERROR\|Error\|error\|SCAN SHIFT' $(SCAN_OUT)/sim.log; \
 	    echo "scan-sim FAIL, log in $(SCAN_OUT)/sim.log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Mutant answers
+# ------------------------------------------------------------------------------
+# A mutant that no port shows is answered by proving the mutated unit equal
+# to the unit as written, both from their reset.
+include tools/mutants.mk
+
+MUTANT_SEQUENCER := rtl/cdcs_pkg.sv rtl/cdcs_sequencer.sv
+
+$(eval $(call mutant_unit,word_bound,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound.patch))
+$(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound_bad.patch))
+
+.PHONY: mutant-proofs mutant-proofs-fails
+
+mutant-proofs: $(MUTANT_INPUTS_word_bound)
+	@$(call mutant_check,word_bound); exit $$status
+
+# A bound that really moves word bits must be proved different (exit 1).
+mutant-proofs-fails: $(MUTANT_INPUTS_word_bound_bad)
+	@$(call mutant_check,word_bound_bad); \
+	if [ $$status -ne 1 ]; then echo "the moved word bits were not proved different"; exit 1; fi
