@@ -423,7 +423,25 @@ MUTANT_SEQUENCER := rtl/cdcs_pkg.sv rtl/cdcs_sequencer.sv
 $(eval $(call mutant_unit,word_bound,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound.patch))
 $(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound_bad.patch))
 
-.PHONY: mutant-proofs mutant-proofs-fails
+# The testbench must fail its workload run when the cross-fade clock gate is
+# held open, because coef_data then changes between fades.
+FADE_GATE_OUT := build/verif/fade_gate
+
+.PHONY: mutant-proofs mutant-proofs-fails bench-hold-fails
+
+bench-hold-fails:
+	@rm -rf $(FADE_GATE_OUT)
+	@mkdir -p $(FADE_GATE_OUT)/rtl
+	@cp $(RTL) $(FADE_GATE_OUT)/rtl/
+	@patch -s -p2 -d $(FADE_GATE_OUT)/rtl < tests/mutants/fade_gate_open.patch
+	@$(call simulate,cdcs_tb) $(addprefix $(FADE_GATE_OUT)/,$(RTL)) $(sort $(wildcard tb/models/*.sv)) \
+	    tb/cdcs_tb.sv +test=workload > $(FADE_GATE_OUT)/sim.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(FADE_GATE_OUT)/sim.log && \
+	   grep -q 'coef_data changed .* with no fade running' $(FADE_GATE_OUT)/sim.log; then \
+	    echo "bench-hold-fails PASS (the open cross-fade gate fails the workload run)"; \
+	else \
+	    echo "bench-hold-fails FAIL, log in $(FADE_GATE_OUT)/sim.log"; exit 1; \
+	fi
 
 mutant-proofs: $(MUTANT_INPUTS_word_bound)
 	@$(call mutant_check,word_bound); exit $$status
