@@ -427,7 +427,21 @@ $(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),test
 # held open, because coef_data then changes between fades.
 FADE_GATE_OUT := build/verif/fade_gate
 
-.PHONY: mutant-proofs mutant-proofs-fails bench-hold-fails
+# Every output of the design and of a patched copy at every clock edge of
+# every bench run. The open lanes gate must change nothing, and the open
+# cross-fade gate must show.
+COMPARE_OUT := build/verif/compare
+
+.PHONY: mutant-proofs mutant-proofs-fails bench-hold-fails mutant-compare mutant-compare-fails
+
+mutant-compare:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/lanes_gate_open.patch $(COMPARE_OUT)/lanes_gate
+
+mutant-compare-fails:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/fade_gate_open.patch $(COMPARE_OUT)/fade_gate; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the open cross-fade gate was not seen at the ports"; exit 1; fi
 
 bench-hold-fails:
 	@rm -rf $(FADE_GATE_OUT)
