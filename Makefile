@@ -414,34 +414,15 @@ scan-sim: $(SCAN_OUT)/cells.v
 # ------------------------------------------------------------------------------
 # Mutant answers
 # ------------------------------------------------------------------------------
-# A mutant that no port shows is answered by proving the mutated unit equal
-# to the unit as written, both from their reset.
 include tools/mutants.mk
 
-MUTANT_SEQUENCER := rtl/cdcs_pkg.sv rtl/cdcs_sequencer.sv
+.PHONY: bench-hold-fails mutant-compare mutant-compare-fails mutant-proofs mutant-proofs-fails
 
-$(eval $(call mutant_unit,word_bound,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound.patch))
-$(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound_bad.patch))
+ci: bench-hold-fails mutant-compare mutant-compare-fails mutant-proofs mutant-proofs-fails
 
 # The testbench must fail its workload run when the cross-fade clock gate is
 # held open, because coef_data then changes between fades.
 FADE_GATE_OUT := build/verif/fade_gate
-
-# Every output of the design and of a patched copy at every clock edge of
-# every bench run. The open lanes gate must change nothing, and the open
-# cross-fade gate must show.
-COMPARE_OUT := build/verif/compare
-
-.PHONY: mutant-proofs mutant-proofs-fails bench-hold-fails mutant-compare mutant-compare-fails
-
-mutant-compare:
-	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
-	    tests/mutants/lanes_gate_open.patch $(COMPARE_OUT)/lanes_gate
-
-mutant-compare-fails:
-	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
-	    tests/mutants/fade_gate_open.patch $(COMPARE_OUT)/fade_gate; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the open cross-fade gate was not seen at the ports"; exit 1; fi
 
 bench-hold-fails:
 	@rm -rf $(FADE_GATE_OUT)
@@ -456,6 +437,27 @@ bench-hold-fails:
 	else \
 	    echo "bench-hold-fails FAIL, log in $(FADE_GATE_OUT)/sim.log"; exit 1; \
 	fi
+
+# Every output of the design and of a patched copy at every clock edge of
+# every bench run. The open lanes gate must change nothing, and the open
+# cross-fade gate must show.
+COMPARE_OUT := build/verif/compare
+
+mutant-compare:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/lanes_gate_open.patch $(COMPARE_OUT)/lanes_gate
+
+mutant-compare-fails:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/fade_gate_open.patch $(COMPARE_OUT)/fade_gate; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the open cross-fade gate was not seen at the ports"; exit 1; fi
+
+# A mutant that no port shows is proved equal to the unit as written, both
+# from their reset.
+MUTANT_SEQUENCER := rtl/cdcs_pkg.sv rtl/cdcs_sequencer.sv
+
+$(eval $(call mutant_unit,word_bound,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound.patch))
+$(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound_bad.patch))
 
 mutant-proofs: $(MUTANT_INPUTS_word_bound)
 	@$(call mutant_check,word_bound); exit $$status
