@@ -338,8 +338,8 @@ clk_dsp reset. With scan_en at 0 the gated clocks run as listed below.
        which the strobe that ends step 16 is sampled
      - between fades
 
-The lanes and the engine share one enable. The lanes only load or step while
-the engine runs, and only the engine reads them, so their gate changes
+The lanes and the engine are enabled together. The lanes only load or step
+while the engine runs, and only the engine reads them, so their gate changes
 nothing at the ports.
 
 The stopped cross-fade clock holds coef_data. coef_data does not change at
