@@ -342,12 +342,10 @@ The lanes and the engine are enabled together. The lanes only load or step
 while the engine runs, and only the engine reads them, so their gate changes
 nothing at the ports.
 
-The stopped cross-fade clock holds coef_data. coef_data does not change at
-any clk_dsp edge from the second edge after the one at which the strobe that
-ends step 16 is sampled, or from the sixth edge after rst_dsp_n rises. It
-changes again at the earliest at the fourth edge before the one at which
-coef_valid rises for the first beat of the next fade, as the pipeline that
-the commit restarts fills. The testbench checks this rule in every run.
+The stopped cross-fade clock holds coef_data between fades, over the span
+that *Deodar-CDCS Interface*, section 6.3 gives. The span ends four edges
+before the first beat, because the pipeline that the commit restarts fills
+in those edges. The testbench checks the rule in every run.
 
 Cells are LVT by default. SLVT is used for the recursion loop and the read
 paths, on at most 25% of cells, and RVT where slack allows.
