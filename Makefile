@@ -547,3 +547,59 @@ scan-sim: $(SCAN_OUT)/cells.v
 	    grep -m 20 'ERROR\|Error\|error\|SCAN SHIFT' $(SCAN_OUT)/sim.log; \
 	    echo "scan-sim FAIL, log in $(SCAN_OUT)/sim.log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Mutant answers
+# ------------------------------------------------------------------------------
+include tools/mutants.mk
+
+.PHONY: bench-hold-fails mutant-compare mutant-compare-fails mutant-proofs mutant-proofs-fails
+
+ci: bench-hold-fails mutant-compare mutant-compare-fails mutant-proofs mutant-proofs-fails
+
+# The testbench must fail its workload run when the cross-fade clock gate is
+# held open, because coef_data then changes between fades.
+FADE_GATE_OUT := build/verif/fade_gate
+
+bench-hold-fails:
+	@rm -rf $(FADE_GATE_OUT)
+	@mkdir -p $(FADE_GATE_OUT)/rtl
+	@cp $(RTL) $(FADE_GATE_OUT)/rtl/
+	@patch -s -p2 -d $(FADE_GATE_OUT)/rtl < tests/mutants/fade_gate_open.patch
+	@$(call simulate,cdcs_tb) $(addprefix $(FADE_GATE_OUT)/,$(RTL)) $(sort $(wildcard tb/models/*.sv)) \
+	    tb/cdcs_tb.sv +test=workload > $(FADE_GATE_OUT)/sim.log 2>&1; \
+	if grep -q '^BENCH FAIL' $(FADE_GATE_OUT)/sim.log && \
+	   grep -q 'coef_data changed .* with no fade running' $(FADE_GATE_OUT)/sim.log; then \
+	    echo "bench-hold-fails PASS (the open cross-fade gate fails the workload run)"; \
+	else \
+	    echo "bench-hold-fails FAIL, log in $(FADE_GATE_OUT)/sim.log"; exit 1; \
+	fi
+
+# Every output of the design and of a patched copy at every clock edge of
+# every bench run. The open lanes gate must change nothing, and the open
+# cross-fade gate must show.
+COMPARE_OUT := build/verif/compare
+
+mutant-compare:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/lanes_gate_open.patch $(COMPARE_OUT)/lanes_gate
+
+mutant-compare-fails:
+	@SIMULATE="$(call simulate,cdcs_tb)" tests/mutants/compare_ports.sh \
+	    tests/mutants/fade_gate_open.patch $(COMPARE_OUT)/fade_gate; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the open cross-fade gate was not seen at the ports"; exit 1; fi
+
+# A mutant that no port shows is proved equal to the unit as written, both
+# from their reset.
+MUTANT_SEQUENCER := rtl/cdcs_pkg.sv rtl/cdcs_sequencer.sv
+
+$(eval $(call mutant_unit,word_bound,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound.patch))
+$(eval $(call mutant_unit,word_bound_bad,cdcs_sequencer,$(MUTANT_SEQUENCER),tests/mutants/word_bound_bad.patch))
+
+mutant-proofs: $(MUTANT_INPUTS_word_bound)
+	@$(call mutant_check,word_bound); exit $$status
+
+# A bound that really moves word bits must be proved different (exit 1).
+mutant-proofs-fails: $(MUTANT_INPUTS_word_bound_bad)
+	@$(call mutant_check,word_bound_bad); \
+	if [ $$status -ne 1 ]; then echo "the moved word bits were not proved different"; exit 1; fi
