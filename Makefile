@@ -426,7 +426,7 @@ function:
 .PHONY: signoff
 signoff: finish
 	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
-	$(MAKE) check-floorplan layout-checks fourstate reset-sync scan-sim routed-equivalence views || status=1; \
+	$(MAKE) check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim routed-equivalence views handoff || status=1; \
 	exit $$status
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply
@@ -478,6 +478,43 @@ fourstate:
 	    grep -m 20 'ERROR\|FOURSTATE' $(FOURSTATE_OUT)/sim.log; \
 	    echo "fourstate FAIL, log in $(FOURSTATE_OUT)/sim.log"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Gated clock rule
+# ------------------------------------------------------------------------------
+# The lanes clock must stop between syntheses and the cross-fade clock between
+# fades. gate-rule-fails runs the same test with each gate held open, and
+# passes only when the test rejects both copies.
+GATE_RULE_OUT := build/verif/gate_rule
+GATE_RULE_TB   = $(sort $(wildcard tb/models/*.sv)) tests/gate_rule_tb.sv
+
+.PHONY: gate-rule gate-rule-fails
+
+ci: gate-rule gate-rule-fails
+
+gate-rule:
+	@mkdir -p $(GATE_RULE_OUT)
+	@if $(call simulate,gate_rule_tb) $(RTL) $(GATE_RULE_TB) > $(GATE_RULE_OUT)/sim.log 2>&1 && \
+	    grep -q '^GATE_RULE PASS' $(GATE_RULE_OUT)/sim.log; then \
+	    grep 'clock edges' $(GATE_RULE_OUT)/sim.log; \
+	    echo "gate-rule PASS"; \
+	else \
+	    grep -m 20 'ERROR\|GATE_RULE\|clock edges' $(GATE_RULE_OUT)/sim.log; \
+	    echo "gate-rule FAIL, log in $(GATE_RULE_OUT)/sim.log"; exit 1; \
+	fi
+
+gate-rule-fails:
+	@for gate in lanes fade; do \
+	    out=$(GATE_RULE_OUT)/$${gate}_open; \
+	    rm -rf $$out && mkdir -p $$out/rtl && cp $(RTL) $$out/rtl/ && \
+	    patch -s -p2 -d $$out/rtl < tests/mutants/$${gate}_gate_open.patch || exit 1; \
+	    $(call simulate,gate_rule_tb) $(addprefix $$out/,$(RTL)) $(GATE_RULE_TB) > $$out/sim.log 2>&1; \
+	    if grep -q '^GATE_RULE FAIL' $$out/sim.log; then \
+	        echo "gate-rule rejects the $$gate gate held open:"; grep -m 2 'ERROR' $$out/sim.log; \
+	    else \
+	        echo "gate-rule passed the $$gate gate held open, log in $$out/sim.log"; exit 1; \
+	    fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Reset synchronizer alignment
