@@ -51,6 +51,14 @@ the unit in which the open gate is hidden takes in the lanes, the sin/cos
 units, the butterflies and the work memory, and the equality rests on the
 pass schedule. It stays a survivor.
 
+The rule itself is checked outside the sign-off testbench. ``make
+gate-rule`` probes the gated clocks of the RTL and counts their edges before
+START, in one update and after its fade: 0, 11,558 and 0 for the lanes clock
+and 0, 141 and 0 for the cross-fade clock. ``make gate-rule-fails`` sees it
+reject the lanes gate held open (401 edges before START, 399 after the fade)
+and the cross-fade gate held open. The mutant check cannot use this test,
+because its testbench may not reach inside the block.
+
 3. Word-bit bound, exponent compare and exponent-update flag
 ============================================================
 
@@ -103,7 +111,8 @@ The survivors and what now answers each are listed below.
 Mutant  Change                             Answer                                   Run
 ======  =================================  =======================================  ================================
 15      cross-fade gate enable held at 1   caught, coef_data changes between fades  mutants 04, ``bench-hold-fails``
-95      lanes gate enable held at 1        open, no port differs in 11 runs         ``mutant-compare``
+95      lanes gate enable held at 1        open, no port differs in 11 runs;        ``mutant-compare``,
+                                           the gated-clock probes reject it         ``gate-rule-fails``
 30      bound 9 - s lowered to 8 - s       proved equal at the sequencer            ``mutant-proofs``
 22      exponent_next > 35 held off        open, exponent 12 or 13 in every case    case generator
 102     exponent-update flag set in reset  open, no proof finished                  unit check, model check
