@@ -14,107 +14,174 @@ SRAM macros and, at the default of four lanes, about 98,000 synthesized cells.
 The routed layout: work buffers A and B in the west and centre, the bank
 columns Y and X at the east edge, the PLL keep-out in the north-west corner.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from sign-off @FINAL@ and
+release run @FINALREL@, both on commit @FINALCOMMIT@, built from a fresh
+clone with an empty build folder at eight threads (`runs/signoff_@FINAL@.rst`).
+Both ended in SIGNOFF PASS with the locked limits beside them, the goals
+judged and the record compared with `runs/signoff.csv`, and the release run
+with nothing open. `make handoff` builds the hand-off set of section
+"Hand-off set" from a clean checkout. What remains open is listed under
+"Open".
+
 ## Status
 
-The block is signed off. The whole sign-off run on route 04 (sign-off 03,
-layout and configuration of commit 31a969a, run in a clean clone with the
-locked limits beside it) ended in SIGNOFF PASS with 28 checks passed, lock
-included, and frozen, antenna, rebuilt, levels, faults and record not
-applicable (the run wrote `runs/signoff.csv` with `--record`). The
-project's own checks pass on the same build: floorplan and keep-out, skew
-plan, hold-buffer area, SLVT share, four-state reset, reset alignment, scan
-shift, the equivalence of the routed netlist and the hand-off views.
-`runs/signoff_03.rst` holds the verdict lines and figures.
+The block is signed off. Sign-off 04 (`make signoff` in a fresh clone of
+commit 6cb6b3f, the outline's goal newly in the limits) and release run 01
+on the same build ended in SIGNOFF PASS with 29 checks passed, lock, goals
+and record included. frozen, antenna, rebuilt, levels and faults had nothing
+to judge. Every figure equals sign-off 03's, because the clean rebuild gave
+the same netlist and layout (`runs/signoff_04.rst`). The project's own
+checks pass on the same build: floorplan and keep-out, skew plan,
+hold-buffer area, SLVT share, four-state reset, reset alignment, scan shift,
+the equivalence of the routed netlist, the hand-off views and the hand-off
+set.
 
 The RTL was frozen at commit 7523d8a and reopened once, for the reset
-synchronizer (commit c868924): its asynchronous clear reached synchronous
-reset inputs and clock-gate enables between clock edges, so two plain flops
-now follow it. The outline did not change: a die of 206.928 x 268.920 um
+synchronizer (commit c868924). The outline is a die of 206.928 x 268.920 um
 (55,647 um2) with a core of 202.608 x 264.6 um, for 62% starting
 utilization at 1:1.3.
 
 ## Targets and results
 
-Each figure names the run that gave it. Runs are recorded in `runs/`
-(`runs/table.csv` and one record per deciding run). Timing figures are
-extracted, at the corner named, and rest on the macros' typical-only timing
-view, so paths through the macros are estimates.
+Each figure names the run that gave it, and every run is recorded in `runs/`
+(`runs/table.csv` and one record per deciding run). Sign-off 04 and release
+run 01 are of commit 6cb6b3f and route 04's layout, which they rebuilt
+exactly. Timing figures are extracted at the corner named. Paths through the
+macros rest on their typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | bench `+test=workload`, sign-off 03 |
-| Cross-fade step | 128 cycles | 128 cycles | bench `+test=workload`, sign-off 03 |
-| Setup slack, func, SS / TT / FF | >= 0 | +30.0 / +132.0 / +178.2 ps | sign-off 03 |
-| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +12.1 / +6.1 ps | sign-off 03 |
-| Setup and hold slack, shift, SS / FF | >= 0 | +5,402.5 ps, hold +6.7 ps (FF) | sign-off 03 |
+| Outline (die area) | 55,648 um2, 1:1.3 at 62% | 55,647 um2, 206.928 x 268.920 um | sign-off 04 goals |
+| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan, 62.3% routed | placement 05, sign-off 04 |
+| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | sign-off 04 goals, bench `+test=workload` |
+| Cross-fade step | 128 cycles | 128 cycles | sign-off 04 goals, bench `+test=workload` |
+| Setup slack, func, SS / TT / FF | >= 0 | +30.0 / +132.0 / +178.2 ps | sign-off 04 |
+| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +12.1 / +6.1 ps | sign-off 04 |
+| Setup and hold slack, shift | >= 0 | +5,402.5 ps (SS), hold +6.7 ps (FF) | sign-off 04 |
+| Coefficient link outputs (coef_valid, coef_last, coef_data) | 280 ps output delay against clk_dsp | setup +141.3 / +287.0 ps, hold +95.0 / +41.3 ps (SS / FF) | `make handoff` on sign-off 04's layout |
+| Coefficient link input coef_ready | 320 ps input delay against clk_dsp | setup +34.7 / +177.0 ps, hold +61.7 / +27.7 ps (SS / FF) | `make handoff` on sign-off 04's layout |
+| Strobe eq_block_start | 320 ps input delay against clk_dsp | setup +120.6 / +240.6 ps, hold +87.6 / +28.7 ps (SS / FF) | `make handoff` on sign-off 04's layout |
+| AHB-Lite inputs and outputs, irq | 1,350 ps input and output delay against hclk | inputs setup +655.6 / +878.0 ps, hold +28.4 / +6.5 ps; outputs setup +610.9 / +844.7 ps, hold +172.3 / +78.8 ps (SS / FF) | `make handoff` on sign-off 04's layout |
 | clk_dsp insertion delay, SS / FF | 380 ps | 319.5 / 225.0 ps | route 04, `make skew-report` |
 | clk_dsp skew, SS / FF | 60 ps | 26.9 / 26.5 ps | route 04, `make skew-report` |
 | Macro offset, 24 macros, SS | -60 +- 15 ps | -57.4 to -53.8 ps | route 04, `make skew-report` |
 | Macro offset, 24 macros, FF | -35 +- 15 ps | -48.4 to -44.0 ps | route 04, `make skew-report` |
 | Port registers against the mean | 0 +- 15 ps | worst -6.9 ps SS, +8.2 ps FF (clk_dsp); -3.0 ps (hclk) | route 04, `make skew-report` |
-| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 7.2 ps SS, 8.3 ps FF (clk_dsp) | sign-off 03 |
+| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 7.2 ps SS, 8.3 ps FF (clk_dsp) | sign-off 04 |
+| Clock slew at registers, TT | 60 ps | 36.1 ps | sign-off 04 |
 | Hold buffers | 7% of cell area | 0.82% (1,665 buffers, 132.5 um2 of 16,151.7) | route 04, `make hold-area` |
-| SLVT share of cells | 25% | 11.1% | route 04, `make vt-share` |
-| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan | placement 05 |
-| Static drop per rail | 3% | 1.69% VDD, 1.55% VSS (11.8 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 03 |
-| Router violations, DRC, LVS | none | 0, 0 (stock markers only), LVS passed | sign-off 03 |
-| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 03 routing, `make check-floorplan` |
-| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 03 equiv and rtl, `make routed-equivalence` |
-| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 03 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | sign-off 03 |
-| Power on the workload, TT | not limited | 269.3 mW | sign-off 03 |
-| Coefficient error against double precision | not specified | at most 12 LSB (bin 0), 0.30 LSB RMS | model tests |
+| SLVT share of cells | 25% | 11.1% (11,680 of 105,176) | route 04, `make vt-share` |
+| Static drop per rail | 3% | 1.69% VDD, 1.55% VSS (11.8 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 04 |
+| Router violations, DRC, LVS | none | 0, 0 (stock markers only), LVS passed | sign-off 04 |
+| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 04 routing, `make check-floorplan` |
+| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 04 equiv and rtl, `make routed-equivalence` |
+| Synthesized cells | 150,000 | 97,952 | sign-off 04 |
+| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 04 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 6cb6b3f; 28 of 30, 18 of 20 on the new testbench | sign-off 04; mutants 04 (`runs/mutants_04.rst`) |
+| Coefficient error against double precision, Q1.14 | 17 LSB per part, 0.52 LSB RMS per set (specification, section 4.10) | 17.00 LSB (A = 0x70, bin 0), 13.00 LSB for abs(A) > 4,096, worst set 0.514 LSB RMS, 0.336 LSB RMS over the sweep | accuracy sweep 01 (`runs/accuracy_01.rst`), model tests |
+| Lane phase against the chirp phase | exact at all 2,048 bins | exact | model tests |
+| Power on the workload, TT | not limited | 269.3 mW, 222.8 mW of it in the macros | sign-off 04 |
 
-Synthesis gives 97,952 cells at four lanes (sign-off 03). The counts at 2,
-4 and 8 lanes before the reset change were 69,992, 98,947 and 152,769
-(`runs/sizing.rst`). Two lanes come nearest the planned 75,000 instances but
-miss the update time, so LANES stays at 4.
+The port rows come from the hand-off timing reports, which use the flow's
+own extraction and read up to about 5 ps worse at SS than sign-off's
+(`runs/views_02.rst`). Synthesis gives 97,952 cells at four lanes. The
+counts at 2, 4 and 8 lanes before the reset change were 69,992, 98,947 and
+152,769 (`runs/sizing.rst`). Two lanes come nearest the planned 75,000
+instances but miss the update time, so LANES stays at 4.
 
-The hand-off views are built by `make views` from the routed database:
-`build/views/cdcs.lef` (abstract, 642 signal pins and the supply pins on M8
-and M9) and `cdcs_ss.lib`, `cdcs_tt.lib` and `cdcs_ff.lib`, each written in a
-session with only its own corner loaded and without the input driver in the
-constraints. On route 04, coef_valid's clock-to-output rise at the views'
-first table point is 450.5 / 345.9 / 289.5 ps at SS / TT / FF. The views are
-for mode func only, the macros' arcs in the SS and FF views rest on their
-typical view, the delay arcs carry no derate, and clock uncertainty is left
-to the top.
+## Hand-off set
+
+`make handoff` gathers in `build/handoff/` what the DSP top takes from the
+block, from the routed database, and writes a manifest (`MANIFEST`) with the
+run (`HANDOFF_RUN`), the commit and the SHA-256 of every file. A check holds
+the set complete and every view's pins equal to the RTL's ports.
+
+| Files | Content |
+|---|---|
+| `database/cdcs.odb`, `database/cdcs.def`, `gds/cdcs.gds` | The routed database, its DEF and the merged GDS |
+| `lef/cdcs.lef` | Abstract with the supply pins on M8 and M9, clock ports marked as clocks, SYMMETRY X Y |
+| `lib/cdcs_func_ss.lib`, `cdcs_func_tt.lib`, `cdcs_func_ff.lib` | Timing views of mode func, without arcs to the scan ports |
+| `lib/cdcs_shift_ss.lib`, `cdcs_shift_ff.lib` | Timing views of mode shift |
+| `netlist/cdcs.v`, `netlist/cdcs_pg.v` | The routed netlist without and with supply pins |
+| `spef/cdcs.spef` | Parasitics of the one extraction corner the rules hold |
+| `sdc/cdcs_func.sdc`, `sdc/cdcs_shift.sdc` | The constraints of each mode |
+| `reports/timing_{func,shift}_{ss,ff}.rpt` | Worst paths of each path group, the port paths of the coefficient link, the strobe and AHB-Lite, and the crossings' max-delay paths |
+| `reports/skew.rpt`, `hold_area.rpt`, `vt_share.rpt` | Skew with the achieved offsets, hold buffers, SLVT share |
+| `reports/views_vs_flat.rpt` | Each view's port timing against flat timing of the same database and corner |
+
+Each view is written in a session with only its own mode and corner loaded
+and without the input driver of the constraints. Clock-to-output and clock
+tree arcs carry no derate, setup and hold arcs keep the block's derates, and
+clock uncertainty is left to the top. Every arc through a macro at SS and FF
+rests on the macros' typical view and is marked as an estimate in the view's
+header. The views agree with flat timing of the same database and corner
+(`runs/views_02.rst`): clk_dsp's minimum period in the SS view is 684.4 ps,
+as in flat timing on the flow's extraction. On sign-off's extraction it is
+679.3 ps, so the views' SS figures are up to 5 ps pessimistic. An earlier
+reading of 709 ps for the view could not be reproduced, and 709 ps is the
+constrained period. `doc/integration.rst` is the block's datasheet for the
+top: pins, outline, keep-out, orientations, supply, clocks, port budgets,
+resets and scan.
 
 ## Open
 
-* Mutant survivors in sign-off 03 (27 of 30 and 18 of 20 caught, above the
-  limits): the cross-fade and lanes clock-gate enables stuck on (power only,
-  no port shows them), an exponent above 35 held off (unreachable, since the
-  exponent stays near 14), a constant 9 turned to 8 in the sequencer's word
-  mapping (equivalent, because the branch before it already takes
-  k = 9 - s, though sign-off did not prove it), and the exponent-update flag
-  set instead of cleared in reset (believed unobservable, because the first
-  pass of every update loads the exponent afresh, not proved).
+* Mutant survivors in mutants 04 (28 of 30 and 18 of 20 caught, above the
+  limits, `runs/mutants_04.rst`): the lanes clock-gate enable held on (no
+  output differs at any clock edge of the 11 bench runs, `make
+  mutant-compare`; the gated-clock probes of `make gate-rule` reject it, but
+  the sign-off testbench may not reach inside the block, and no proof was
+  tried), an exponent above 35 held off (the exponent is 12 or 13 in every
+  case, no unit smaller than the block bounds it, and no proof was tried),
+  and the exponent-update flag set in reset (believed unobservable, because
+  the first pass of every update rewrites what it writes, but neither the
+  unit's equivalence check nor three model checks finished). The constant 9
+  turned to 8 in the sequencer's word mapping is proved equal at the
+  sequencer (`make mutant-proofs`), though the mutant check, which proves on
+  the whole block, still counts it. The cross-fade gate held on is now
+  caught, because coef_data must hold between fades (interface,
+  section 6.3).
 * Two faults of the request crossing are not seen by the top-level bench,
   because RTL simulation has no crossing delay: a snapshot cleared
   synchronously by hresetn, and an arming flag kept through a clk_dsp reset
   of the minimum length. The design has neither (the snapshot has no reset,
-  and the arming flag is cleared in reset); the handshake unit bench shows
+  and the arming flag is cleared in reset). The handshake unit bench shows
   the second with a reset shorter than the minimum.
-* sign-off's rtl check proves 17,252 of 18,666 registers' next states; the
-  other 1,414, in the butterflies' product registers, rest on 64 random runs
-  of 20,000 cycles.
-* The commit rounds half up at every shift, which leaves up to 12 LSB of
-  error at bin 0 for some settings. Elsewhere the error is 1 to 2 LSB.
+* sign-off's rtl check proves 17,252 of 18,666 registers' next states. The
+  other 1,414, in the butterflies' product registers, rest on 20,000 random
+  cycles (sign-off 04).
+* Rounding half up at the butterflies' pre-shifts in passes 0 to 11 adds
+  about +1/4 LSB to every point at each shift, and the forward transform
+  sums this offset into the lowest bins: up to 13 LSB at bin 0 and 8 LSB at
+  bins 1 to 7 for abs(A) > 4,096, and 16 and 17 LSB at bin 0 for A = 0x20
+  and 0x70, whose sine parts are only a few LSBs (accuracy sweep 01,
+  specification, section 4.10). The commit's own rounding adds only
+  1/128 LSB. The RTL is not changed for it. Rounding half to even would
+  leave at most 0.70 LSB at bin 0 and 4.04 LSB anywhere (accuracy sweep 02,
+  model only). The accuracy bounds are the worst cases of a sweep, not
+  proved ones.
 * The global router reports 87 gcell edges over its 25% reserve at the
-  work-buffer channel corners, none short of tracks.
+  work-buffer channel corners, none short of tracks (route 04).
 * Paths through the macros are estimates, because their timing view is
-  typical only.
+  typical only. The macros' power in the drop and power figures is the
+  limits' fixed figure on top of their typical view.
+* sign-off's DRC deck ran on 114 of the die's 567 windows, which it draws,
+  and the kit has no LVS deck, so LVS traced the metal to the cells' pins
+  without extracting devices (sign-off 04).
 * The cell count is about 30% over the plan's estimate, mostly in the bank
   memory and cross-fade holding registers and in the work memory's commit
   rounding.
-* The timing views keep arcs to scan_out, which the func constraints cut,
-  because the view writer passes by exceptions written with `-to`. Their
-  minimum period for clk_dsp (709 ps at SS) reads higher than flat timing
-  (681 ps), and the cause is not traced.
+* The views' timing rests on the flow's extraction, up to about 5 ps
+  pessimistic at SS against sign-off's. The views turn rst_dsp_n's
+  max-delay bound into a setup arc against clk_dsp, which the top must time
+  as an asynchronous reset. Only six ports were compared with flat timing,
+  at one table point (`runs/views_02.rst`).
 * hresetn must assert and release synchronously to hclk (interface,
   section 2). A system that asserts it asynchronously, as AMBA allows, must
   synchronize it first.
+* No limit of the specification is misstated in the locked limits, and
+  `signoff/pending` is empty.
 
 ## Use
 
@@ -125,19 +192,26 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views and their check, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
+| `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks and the hand-off set |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
 | `make equivalence` | Equivalence of the placed netlist with the RTL (`EQ_DB` names another database) |
 | `make fourstate scan-sim` | Four-state reset simulation, scan shift through every chain |
+| `make gate-rule` | The lanes clock stops between syntheses and the cross-fade clock between fades, by probes on the gated clocks (`gate-rule-fails` sees it reject either gate held open) |
+| `make bench-hold-fails` | The workload run fails on the RTL with the cross-fade clock gate held open |
+| `make mutant-compare` | Every output at every clock edge of the bench runs, the design against a copy with the lanes clock gate held open (`mutant-compare-fails` sees the open cross-fade gate show) |
+| `make mutant-proofs` | The word-bound mutant proved equal to the sequencer from reset (`mutant-proofs-fails` sees a bound that moves word bits proved different) |
 | `make reset-sync` | The clk_dsp reset changes only at a clock edge, within its edge counts (`reset-sync-fails` sees it reject an unaligned synchronizer) |
-| `make views` | LEF abstract and SS, TT and FF timing views of the routed block in `build/views/`, checked against the RTL's ports (`views-fails` sees the check reject bad views) |
+| `make views` | LEF abstract, routed netlists and timing views of the routed block in `build/views/` (func at SS, TT and FF, shift at SS and FF), checked against the RTL's ports (`views-fails` sees the check reject bad views, a func view with scan_out arcs and an abstract without its symmetry among them) |
+| `make views-compare` | Each view's port timing against flat timing of the same database and corner (`build/views/views_vs_flat.rpt`) |
+| `make handoff` | The hand-off set in `build/handoff/` with its manifest (`HANDOFF_RUN` names the run), checked complete and against the RTL's ports (`handoff-fails` sees the check reject bad sets) |
+| `make integration-tables RUN=NAME` | Regenerates the datasheet's tables (`doc/integration_tables.rst`) from the routed DEF, the abstract, the func views and the scan chains (`integration-tables-fails` sees the generator reject bad inputs) |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
 The documents are `doc/specification.rst` (the specification),
-`doc/interface.rst` (ports, registers and protocols), `doc/skew_plan.rst`
-(scheduled clock offsets and their achieved values) and
-`doc/design_review.rst`.
+`doc/interface.rst` (ports, registers and protocols), `doc/integration.rst`
+(the datasheet for the DSP top), `doc/skew_plan.rst` (scheduled clock
+offsets and their achieved values) and `doc/design_review.rst`.
