@@ -11,3 +11,5 @@ route_03,c868924,4,routed,17.1,0.0,5402.4,6.7,0 (95 edges over reserve),0,16142,
 route_04,d7cc8ce,4,routed,24.6,0.0,5392.2,6.7,0 (87 edges over reserve),0,16152,105176,route_03.rst
 signoff_04,6cb6b3f,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_04.rst
 release_01,6cb6b3f,4,released (release bars),30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_04.rst
+signoff_05,cee4ae4,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_05.rst
+release_02,cee4ae4,4,released (release bars),30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_05.rst
