@@ -24,8 +24,8 @@ skew, hold-buffer and SLVT reports and a manifest of checksums. The tables marke
 ``make integration-tables`` from the routed DEF, the views and the scan
 stitching record, and name the run they were read from. Every port of the DEF
 stands in them, and the generator stops if one does not. All figures in this
-datasheet come from sign-off 04, whose layout gives the same skew report as
-route 04.
+datasheet come from sign-off 05, the run of release 1.0, whose layout equals
+route 04's.
 
 2. Outline and Placement
 ========================
@@ -218,7 +218,7 @@ The block was closed to a static drop of 3% on each rail on its own grid
 the workload's power at TT (0.70 V), with the feed points of section 4.2 as
 ideal sources. The top's drop down to the feed points adds to the block's
 own. Where the chip holds a cell of this block to 3% from the top's supply,
-the top's grid may take only the rest, as derived below for sign-off 04.
+the top's grid may take only the rest, as derived below for sign-off 05.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +237,7 @@ the top's grid may take only the rest, as derived below for sign-off 04.
      - 3% (21.0 mV)
      - 1.45% (10.2 mV)
 
-The block draws 269.3 mW at TT on the workload in sign-off 04, so the top's
+The block draws 269.3 mW at TT on the workload in sign-off 05, so the top's
 grid must carry about 385 mA into the feed points of each instance. Of that
 power, 222.8 mW is the macros', their Liberty power with 8 mW added to each
 256 x 128 macro and 4 mW to each 128 x 64 macro.
@@ -253,9 +253,9 @@ trunk on M6 and M7 to the centre of the macro area, with the register tree
 below it (*Deodar-CDCS Specification*, section 10). Its arrival at the
 block's registers, midway between early and late and counted from the edge at
 the clk_dsp pin, is listed below with hclk's. The first two rows are the mean
-as the constraints take it for the port budgets, from sign-off 04's clocks
+as the constraints take it for the port budgets, from sign-off 05's clocks
 check. The others come from ``make skew-report`` on the layout of
-sign-off 04, which uses the flow's own extraction and reads the mean about
+sign-off 05, which uses the flow's own extraction and reads the mean about
 2 ps lower.
 
 .. list-table::
@@ -313,7 +313,7 @@ shortest and longest paths from the pin into the tree as clock tree paths
 
 The 24 macros are clocked early by a branch of their own, planned at
 -60 +- 15 ps at SS and -35 +- 15 ps at FF from the register mean
-(*Deodar-CDCS Specification*, section 10.2). On the layout of sign-off 04 they
+(*Deodar-CDCS Specification*, section 10.2). On the layout of sign-off 05 they
 reach -57.4 to -53.8 ps at SS and -48.4 to -44.0 ps at FF. No port register
 is on that branch, so the top does not allow for it.
 
@@ -329,7 +329,7 @@ clk_dsp.
 clk_scan (10,000 ps) is used only in mode shift. scan_mode at 1 makes both
 clock muxes select it, so it reaches every scan flop through the clk_dsp and
 hclk trees, and clk_dsp and hclk are ignored. Its mean arrival at the
-registers is 376.1 ps at SS and 245.2 ps at FF in sign-off 04's clocks check.
+registers is 376.1 ps at SS and 245.2 ps at FF in sign-off 05's clocks check.
 The shift budgets of 4,000 ps leave the top free of any balancing for
 clk_scan.
 
