@@ -11,32 +11,34 @@ SRAM macros and, at the default of four lanes, about 98,000 synthesized cells.
 
 ![Routed layout](doc/images/routed.png)
 
-The routed layout: work buffers A and B in the west and centre, the bank
-columns Y and X at the east edge, the PLL keep-out in the north-west corner.
+The routed layout of release 1.0 (sign-off 05): work buffers A and B in the
+west and centre, the bank columns Y and X at the east edge, the PLL keep-out
+in the north-west corner.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its figures come from sign-off @FINAL@ and
-release run @FINALREL@, both on commit @FINALCOMMIT@, built from a fresh
-clone with an empty build folder at eight threads (`runs/signoff_@FINAL@.rst`).
-Both ended in SIGNOFF PASS with the locked limits beside them, the goals
-judged and the record compared with `runs/signoff.csv`, and the release run
-with nothing open. `make handoff` builds the hand-off set of section
-"Hand-off set" from a clean checkout. What remains open is listed under
-"Open".
+Release 1.0 is the commit tagged `v1.0`. Its figures come from sign-off 05
+and release run 02 on commit cee4ae4, built from a fresh clone with an empty
+build folder at eight threads (`runs/signoff_05.rst`). The tagged commit
+differs from cee4ae4 only in the README, the run records and the datasheet's
+references to the run. Both runs ended in SIGNOFF PASS with the locked
+limits beside them, the goals judged and the record compared with
+`runs/signoff.csv`, and the release run had nothing open. Every target in
+"Targets and results" is met. What stays open is listed under "Open", and
+`make handoff` builds the hand-off set from a clean checkout.
 
 ## Status
 
-The block is signed off. Sign-off 04 (`make signoff` in a fresh clone of
-commit 6cb6b3f, the outline's goal newly in the limits) and release run 01
-on the same build ended in SIGNOFF PASS with 29 checks passed, lock, goals
-and record included. frozen, antenna, rebuilt, levels and faults had nothing
-to judge. Every figure equals sign-off 03's, because the clean rebuild gave
-the same netlist and layout (`runs/signoff_04.rst`). The project's own
-checks pass on the same build: floorplan and keep-out, skew plan,
-hold-buffer area, SLVT share, four-state reset, reset alignment, scan shift,
-the equivalence of the routed netlist, the hand-off views and the hand-off
-set.
+The block is signed off and released as 1.0. Sign-off 05 (`make signoff` in
+a fresh clone of commit cee4ae4) and release run 02 on the same build ended
+in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
+frozen, antenna, rebuilt, levels and faults had nothing to judge. The
+project's own checks passed on the same build: floorplan and keep-out, skew
+plan, hold-buffer area, SLVT share, four-state reset, the gated-clock rule,
+reset alignment, scan shift, the equivalence of the routed netlist, the
+views and the hand-off set (`runs/signoff_05.rst`). Sign-off 04 and release
+run 01, on commit 6cb6b3f before the testbench and hand-off work, passed the
+same way (`runs/signoff_04.rst`). Both rebuilt route 04's layout exactly.
 
 The RTL was frozen at commit 7523d8a and reopened once, for the reset
 synchronizer (commit c868924). The outline is a die of 206.928 x 268.920 um
@@ -46,43 +48,44 @@ utilization at 1:1.3.
 ## Targets and results
 
 Each figure names the run that gave it, and every run is recorded in `runs/`
-(`runs/table.csv` and one record per deciding run). Sign-off 04 and release
-run 01 are of commit 6cb6b3f and route 04's layout, which they rebuilt
-exactly. Timing figures are extracted at the corner named. Paths through the
-macros rest on their typical-only timing view, so they are estimates.
+(`runs/table.csv` and one record per deciding run). Sign-off 05 and release
+run 02 are of commit cee4ae4, whose flow rebuilt route 04's layout exactly,
+so the figures named route 04 hold for release 1.0. Timing figures are
+extracted at the corner named. Paths through the macros rest on their
+typical-only timing view, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outline (die area) | 55,648 um2, 1:1.3 at 62% | 55,647 um2, 206.928 x 268.920 um | sign-off 04 goals |
-| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan, 62.3% routed | placement 05, sign-off 04 |
-| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | sign-off 04 goals, bench `+test=workload` |
-| Cross-fade step | 128 cycles | 128 cycles | sign-off 04 goals, bench `+test=workload` |
-| Setup slack, func, SS / TT / FF | >= 0 | +30.0 / +132.0 / +178.2 ps | sign-off 04 |
-| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +12.1 / +6.1 ps | sign-off 04 |
-| Setup and hold slack, shift | >= 0 | +5,402.5 ps (SS), hold +6.7 ps (FF) | sign-off 04 |
-| Coefficient link outputs (coef_valid, coef_last, coef_data) | 280 ps output delay against clk_dsp | setup +141.3 / +287.0 ps, hold +95.0 / +41.3 ps (SS / FF) | `make handoff` on sign-off 04's layout |
-| Coefficient link input coef_ready | 320 ps input delay against clk_dsp | setup +34.7 / +177.0 ps, hold +61.7 / +27.7 ps (SS / FF) | `make handoff` on sign-off 04's layout |
-| Strobe eq_block_start | 320 ps input delay against clk_dsp | setup +120.6 / +240.6 ps, hold +87.6 / +28.7 ps (SS / FF) | `make handoff` on sign-off 04's layout |
-| AHB-Lite inputs and outputs, irq | 1,350 ps input and output delay against hclk | inputs setup +655.6 / +878.0 ps, hold +28.4 / +6.5 ps; outputs setup +610.9 / +844.7 ps, hold +172.3 / +78.8 ps (SS / FF) | `make handoff` on sign-off 04's layout |
-| clk_dsp insertion delay, SS / FF | 380 ps | 319.5 / 225.0 ps | route 04, `make skew-report` |
-| clk_dsp skew, SS / FF | 60 ps | 26.9 / 26.5 ps | route 04, `make skew-report` |
-| Macro offset, 24 macros, SS | -60 +- 15 ps | -57.4 to -53.8 ps | route 04, `make skew-report` |
-| Macro offset, 24 macros, FF | -35 +- 15 ps | -48.4 to -44.0 ps | route 04, `make skew-report` |
-| Port registers against the mean | 0 +- 15 ps | worst -6.9 ps SS, +8.2 ps FF (clk_dsp); -3.0 ps (hclk) | route 04, `make skew-report` |
-| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 7.2 ps SS, 8.3 ps FF (clk_dsp) | sign-off 04 |
-| Clock slew at registers, TT | 60 ps | 36.1 ps | sign-off 04 |
-| Hold buffers | 7% of cell area | 0.82% (1,665 buffers, 132.5 um2 of 16,151.7) | route 04, `make hold-area` |
-| SLVT share of cells | 25% | 11.1% (11,680 of 105,176) | route 04, `make vt-share` |
-| Static drop per rail | 3% | 1.69% VDD, 1.55% VSS (11.8 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 04 |
-| Router violations, DRC, LVS | none | 0, 0 (stock markers only), LVS passed | sign-off 04 |
-| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 04 routing, `make check-floorplan` |
-| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 04 equiv and rtl, `make routed-equivalence` |
-| Synthesized cells | 150,000 | 97,952 | sign-off 04 |
-| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 04 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 6cb6b3f; 28 of 30, 18 of 20 on the new testbench | sign-off 04; mutants 04 (`runs/mutants_04.rst`) |
+| Outline (die area) | 55,648 um2, 1:1.3 at 62% | 55,647 um2, 206.928 x 268.920 um | sign-off 05 goals |
+| Starting utilization at 1:1.3 | 62% | 61.9% at the floorplan, 62.3% routed | placement 05, sign-off 05 |
+| Update time at four lanes | 13,000 cycles | 11,572 cycles (START to the first beat on the link) | sign-off 05 goals, bench `+test=workload` |
+| Cross-fade step | 128 cycles | 128 cycles | sign-off 05 goals, bench `+test=workload` |
+| Setup slack, func, SS / TT / FF | >= 0 | +30.0 / +132.0 / +178.2 ps | sign-off 05 |
+| Hold slack, func, SS / TT / FF | >= 0 | +19.5 / +12.1 / +6.1 ps | sign-off 05 |
+| Setup and hold slack, shift | >= 0 | +5,402.5 ps (SS), hold +6.7 ps (FF) | sign-off 05 |
+| Coefficient link outputs (coef_valid, coef_last, coef_data) | 280 ps output delay against clk_dsp | setup +141.3 / +287.0 ps, hold +95.0 / +41.3 ps (SS / FF) | hand-off set of sign-off 05 |
+| Coefficient link input coef_ready | 320 ps input delay against clk_dsp | setup +34.7 / +177.0 ps, hold +61.7 / +27.7 ps (SS / FF) | hand-off set of sign-off 05 |
+| Strobe eq_block_start | 320 ps input delay against clk_dsp | setup +120.6 / +240.6 ps, hold +87.6 / +28.7 ps (SS / FF) | hand-off set of sign-off 05 |
+| AHB-Lite inputs and outputs, irq | 1,350 ps input and output delay against hclk | inputs setup +655.6 / +878.0 ps, hold +28.4 / +6.5 ps; outputs setup +610.9 / +844.7 ps, hold +172.3 / +78.8 ps (SS / FF) | hand-off set of sign-off 05 |
+| clk_dsp insertion delay, SS / FF | 380 ps | 319.5 / 225.0 ps | sign-off 05, `make skew-report` |
+| clk_dsp skew, SS / FF | 60 ps | 26.9 / 26.5 ps | sign-off 05, `make skew-report` |
+| Macro offset, 24 macros, SS | -60 +- 15 ps | -57.4 to -53.8 ps | sign-off 05, `make skew-report` |
+| Macro offset, 24 macros, FF | -35 +- 15 ps | -48.4 to -44.0 ps | sign-off 05, `make skew-report` |
+| Port registers against the mean | 0 +- 15 ps | worst -6.9 ps SS, +8.2 ps FF (clk_dsp); -3.0 ps (hclk) | sign-off 05, `make skew-report` |
+| Port skew (sign-off's clocks check) | ASAP7: 5% or 30 ps | 7.2 ps SS, 8.3 ps FF (clk_dsp) | sign-off 05 |
+| Clock slew at registers, TT | 60 ps | 36.1 ps | sign-off 05 |
+| Hold buffers | 7% of cell area | 0.82% (1,665 buffers, 132.5 um2 of 16,151.7) | sign-off 05, `make hold-area` |
+| SLVT share of cells | 25% | 11.1% (11,680 of 105,176) | sign-off 05, `make vt-share` |
+| Static drop per rail | 3% | 1.69% VDD, 1.55% VSS (11.8 mV), fed at 654 points on every M9 strap at a 20 um pitch | sign-off 05 |
+| Router violations, DRC, LVS | none | 0, 0 (stock markers only), LVS passed | sign-off 05 |
+| Signals on M1 to M7, M8 and M9 power only | yes | passed | sign-off 05 routing, `make check-floorplan` |
+| Equivalence of the routed netlist with the RTL | proved | passed (scan held off) | sign-off 05 equiv and rtl, `make routed-equivalence` |
+| Synthesized cells | 150,000 | 97,952 | sign-off 05 |
+| Coverage, lines and branches | 90% | 99.9%, 98.9% | sign-off 05 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off 05 (`runs/mutants_04.rst` for the survivors) |
 | Coefficient error against double precision, Q1.14 | 17 LSB per part, 0.52 LSB RMS per set (specification, section 4.10) | 17.00 LSB (A = 0x70, bin 0), 13.00 LSB for abs(A) > 4,096, worst set 0.514 LSB RMS, 0.336 LSB RMS over the sweep | accuracy sweep 01 (`runs/accuracy_01.rst`), model tests |
 | Lane phase against the chirp phase | exact at all 2,048 bins | exact | model tests |
-| Power on the workload, TT | not limited | 269.3 mW, 222.8 mW of it in the macros | sign-off 04 |
+| Power on the workload, TT | not limited | 269.3 mW, 222.8 mW of it in the macros | sign-off 05 |
 
 The port rows come from the hand-off timing reports, which use the flow's
 own extraction and read up to about 5 ps worse at SS than sign-off's
@@ -96,7 +99,8 @@ instances but miss the update time, so LANES stays at 4.
 `make handoff` gathers in `build/handoff/` what the DSP top takes from the
 block, from the routed database, and writes a manifest (`MANIFEST`) with the
 run (`HANDOFF_RUN`), the commit and the SHA-256 of every file. A check holds
-the set complete and every view's pins equal to the RTL's ports.
+the set complete and every view's pins equal to the RTL's ports. For
+release 1.0 it was built by sign-off 05 as run signoff_05 of commit cee4ae4.
 
 | Files | Content |
 |---|---|
@@ -127,7 +131,7 @@ resets and scan.
 
 ## Open
 
-* Mutant survivors in mutants 04 (28 of 30 and 18 of 20 caught, above the
+* Mutant survivors in sign-off 05 (28 of 30 and 18 of 20 caught, above the
   limits, `runs/mutants_04.rst`): the lanes clock-gate enable held on (no
   output differs at any clock edge of the 11 bench runs, `make
   mutant-compare`; the gated-clock probes of `make gate-rule` reject it, but
@@ -150,7 +154,7 @@ resets and scan.
   the second with a reset shorter than the minimum.
 * sign-off's rtl check proves 17,252 of 18,666 registers' next states. The
   other 1,414, in the butterflies' product registers, rest on 20,000 random
-  cycles (sign-off 04).
+  cycles (sign-off 05).
 * Rounding half up at the butterflies' pre-shifts in passes 0 to 11 adds
   about +1/4 LSB to every point at each shift, and the forward transform
   sums this offset into the lowest bins: up to 13 LSB at bin 0 and 8 LSB at
@@ -168,7 +172,7 @@ resets and scan.
   limits' fixed figure on top of their typical view.
 * sign-off's DRC deck ran on 114 of the die's 567 windows, which it draws,
   and the kit has no LVS deck, so LVS traced the metal to the cells' pins
-  without extracting devices (sign-off 04).
+  without extracting devices (sign-off 05).
 * The cell count is about 30% over the plan's estimate, mostly in the bank
   memory and cross-fade holding registers and in the work memory's commit
   rounding.
