@@ -640,3 +640,8 @@ mutant-proofs: $(MUTANT_INPUTS_word_bound)
 mutant-proofs-fails: $(MUTANT_INPUTS_word_bound_bad)
 	@$(call mutant_check,word_bound_bad); \
 	if [ $$status -ne 1 ]; then echo "the moved word bits were not proved different"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Revision 1.1
+# ------------------------------------------------------------------------------
+include eco/rounding.mk

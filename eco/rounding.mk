@@ -1,0 +1,95 @@
+# ------------------------------------------------------------------------------
+# rounding.mk  Revision 1.1, round half to even, as an ECO
+# ------------------------------------------------------------------------------
+
+REV          := build/rounding
+REV_SRC      := $(REV)/src
+REV_PATCHES  := $(sort $(wildcard eco/rounding/*.patch))
+REV_TRACKED   = $(filter-out build/%,$(shell git ls-files --cached --others --exclude-standard))
+
+.PHONY: rounding-copy
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+# The copy holds every committed file with the revision's patches applied,
+# and its own expected sets from its own generator.
+INPUTS_revcopy = $(REV_TRACKED) eco/rounding.mk eco/revision_design.py
+VALUES_revcopy = $(REV_PATCHES)
+
+rounding-copy: $(REV)/design.json
+
+$(REV)/design.json: $(STAMPS)/revcopy.md5
+	@rm -rf $(REV_SRC) && mkdir -p $(REV_SRC)
+	@printf '%s\n' $(REV_TRACKED) | rsync -a --files-from=- . $(REV_SRC)/
+	@for patch in $(REV_PATCHES); do \
+	    echo "rounding-copy: $$patch"; \
+	    patch -p1 --no-backup-if-mismatch --quiet -d $(REV_SRC) < $$patch || exit 1; \
+	done
+	python3 $(REV_SRC)/model/gen_cases.py > $(REV)/gen_cases.log
+	python3 eco/revision_design.py $(REV_SRC) $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched copy and the reference netlist
+# ------------------------------------------------------------------------------
+# The copy's own make runs its synthesis and reference. Its cones replace
+# release 1.0's in 1.0's synthesized netlist, which keeps 1.0's multipliers.
+REV_REAL     := $(shell readlink -f build)/rounding
+REV_EQREF    := $(REV_REAL)/src/build/eq/reference
+REV_SPLICE   := $(REV)/splice
+REV_ECO      := $(REV)/eco
+REV_LEFS      = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
+
+.PHONY: rounding-splice rounding-eco rounding-compare
+
+$(REV_EQREF)/ref.v $(REV_EQREF)/synth.v &: $(REV)/design.json
+	$(MAKE) -C $(REV_SRC) $(REV_EQREF)/ref.v
+
+INPUTS_revsplice = $(BUILD)/synth.v $(REV_EQREF)/synth.v eco/rounding/change_set.txt eco/splice_cones.py
+$(STAMPS)/revsplice.md5: $(BUILD)/synth.v $(REV_EQREF)/synth.v
+
+rounding-splice: $(REV_SPLICE)/reference.v
+$(REV_SPLICE)/reference.v $(REV_SPLICE)/edits.tcl $(REV_SPLICE)/summary.txt &: $(STAMPS)/revsplice.md5
+	@mkdir -p $(REV_SPLICE)
+	python3 eco/splice_cones.py --old $(BUILD)/synth.v --new $(REV_EQREF)/synth.v \
+	    --changes eco/rounding/change_set.txt $(addprefix --lef ,$(REV_LEFS)) \
+	    --netlist $(REV_SPLICE)/reference.v --edits $(REV_SPLICE)/edits.tcl --summary $(REV_SPLICE)/summary.txt
+
+# ------------------------------------------------------------------------------
+# ECO on release 1.0's routed layout
+# ------------------------------------------------------------------------------
+INPUTS_reveco        = $(ROUTE)/7_final.odb $(REV_SPLICE)/edits.tcl eco/rounding_netlist.tcl tools/eco_hooks.tcl $(ROUTE_SETUP)
+INPUTS_revrepair_shift = $(REV_ECO)/2_route.odb eco/rounding_repair.tcl tools/eco_hooks.tcl $(ROUTE_SETUP)
+INPUTS_revrepair_func  = $(REV_ECO)/3_repair_shift.odb eco/rounding_repair.tcl tools/eco_hooks.tcl $(ROUTE_SETUP)
+INPUTS_revfinish     = $(REV_ECO)/3_repair_func.odb eco/rounding_finish.tcl flow/merge_gds.py $(ROUTE_SETUP)
+
+$(STAMPS)/reveco.md5:           $(ROUTE)/final.gds $(REV_SPLICE)/edits.tcl
+$(STAMPS)/revrepair_shift.md5:  $(REV_ECO)/2_route.odb
+$(STAMPS)/revrepair_func.md5:   $(REV_ECO)/3_repair_shift.odb
+$(STAMPS)/revfinish.md5:        $(REV_ECO)/3_repair_func.odb
+
+define run_eco
+	@mkdir -p $(REV_ECO)/logs
+	@echo "$(1): $(2)"
+	@/usr/bin/time -f "$(1): %e s, %M kB" -o $(REV_ECO)/logs/$(1).time \
+	    $(3) > $(REV_ECO)/logs/$(1).log 2>&1 || { tail -20 $(REV_ECO)/logs/$(1).log; exit 1; }
+	@grep -h "^rounding_" $(REV_ECO)/logs/$(1).log || true
+	@cat $(REV_ECO)/logs/$(1).time
+endef
+
+rounding-eco: $(REV_ECO)/final.gds
+
+$(REV_ECO)/2_route.odb: $(STAMPS)/reveco.md5
+	$(call run_eco,eco_netlist,cones$(,) placement$(,) repair and routing,$(LAYOUT) eco/rounding_netlist.tcl)
+$(REV_ECO)/3_repair_shift.odb: $(STAMPS)/revrepair_shift.md5
+	$(call run_eco,eco_shift,repair in shift,env MODE=shift ECO_FROM=2_route $(LAYOUT) eco/rounding_repair.tcl)
+$(REV_ECO)/3_repair_func.odb: $(STAMPS)/revrepair_func.md5
+	$(call run_eco,eco_func,repair in func,env MODE=func ECO_FROM=3_repair_shift $(LAYOUT) eco/rounding_repair.tcl)
+$(REV_ECO)/final.gds: $(STAMPS)/revfinish.md5
+	$(call run_eco,eco_finish,fill$(,) final layout and GDS,$(LAYOUT) eco/rounding_finish.tcl)
+
+# Cells and wires against release 1.0; clock nets must keep their wiring.
+rounding-compare: $(REV_ECO)/final.gds eco/compare_layouts.py
+	python3 eco/compare_layouts.py $(ROUTE)/final.def $(REV_ECO)/final.def $(REV_ECO)/reports/compare.txt
