@@ -413,7 +413,8 @@ integration-tables-fails: views
 .PHONY: ci model-test function
 
 ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
-    finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails
+    finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
+    rounding-ci
 
 model-test:
 	python3 -m pytest -q model
@@ -427,6 +428,7 @@ function:
 signoff: finish
 	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
 	$(MAKE) check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim routed-equivalence views handoff || status=1; \
+	$(MAKE) rounding-signoff || status=1; \
 	exit $$status
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply

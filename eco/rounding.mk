@@ -93,3 +93,30 @@ $(REV_ECO)/final.gds: $(STAMPS)/revfinish.md5
 # Cells and wires against release 1.0; clock nets must keep their wiring.
 rounding-compare: $(REV_ECO)/final.gds eco/compare_layouts.py
 	python3 eco/compare_layouts.py $(ROUTE)/final.def $(REV_ECO)/final.def $(REV_ECO)/reports/compare.txt
+include tools/rounding_equivalence.mk
+include eco/rounding/function.mk
+include eco/checks.mk
+
+# ------------------------------------------------------------------------------
+# Sign-off of the revision
+# ------------------------------------------------------------------------------
+.PHONY: rounding-frozen-list rounding-function rounding-layout rounding-signoff rounding-ci
+
+# The frozen exceptions are committed; this writes them anew from the ECO.
+rounding-frozen-list: rounding-compare
+	python3 eco/frozen_except.py $(REV_ECO)/reports/compare.txt signoff/cdcs_rounding_frozen.toml
+
+rounding-function: $(REV)/design.json
+	$(SIGNOFF) run signoff/cdcs_rounding.toml --only lock,design,bench,mutants,coverage --out build/signoff/rounding_function
+
+rounding-layout: rounding-compare $(REV_SPLICE)/reference.v
+	$(SIGNOFF) run signoff/cdcs_rounding.toml --only layout,frozen --out build/signoff/rounding_layout
+
+# The whole sign-off of the revision, then the project's checks on its layout
+rounding-signoff: rounding-compare $(REV_SPLICE)/reference.v
+	@$(SIGNOFF) run signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding; status=$$?; \
+	$(MAKE) rounding-model-test rounding-reference-equivalence rounding-routed-equivalence rounding-checks || status=1; \
+	exit $$status
+
+rounding-ci: rounding-model-test rounding-bench-fails rounding-function rounding-eco rounding-compare \
+             rounding-layout rounding-reference-equivalence rounding-routed-equivalence rounding-equivalence-fails
