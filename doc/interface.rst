@@ -342,12 +342,30 @@ The register map is listed below. Unlisted bits read 0 and ignore writes.
    * - 0x018
      - ID
      - RO
-     - 0xCDC5_0104 at LANES = 4
-     - [31:16] 0xCDC5, [15:8] version 0x01, [7:0] LANES
+     - 0xCDC5_0204 at LANES = 4 (release 1.1)
+     - [31:16] 0xCDC5, [15:8] version, [7:0] LANES
 
 Writing 1 to CTRL.START requests an update, and START always reads 0.
 IRQ_ENABLE is written by every write to CTRL, whether its START is accepted
 or not. A (the dispersion) is signed, so DISP_HI[15] is its sign bit.
+
+The version field tells firmware which release it is talking to. The two
+releases differ only in the rounding of the butterfly's pre-shift
+(*Deodar-CDCS Specification*, section 4.6), and the values are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Release
+     - ID[15:8]
+     - ID at LANES = 4
+   * - 1.0
+     - 0x01
+     - 0xCDC5_0104
+   * - 1.1
+     - 0x02
+     - 0xCDC5_0204
 
 4.3 STATUS
 ----------

@@ -359,6 +359,10 @@ paths, on at most 25% of cells, and RVT where slack allows.
 All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic
 (floor) right shift. Rounding half up by k bits is defined as
 ``rshr(x, k) = (x + 2^(k-1)) >>> k`` for k > 0, and ``rshr(x, 0) = x``.
+Rounding half to even by k bits, ``rhe(x, k)``, equals ``rshr(x, k)`` except
+where the k dropped bits are exactly 2^(k-1). There it gives the even one of
+the two nearest integers, so ``rhe(1, 1) = 0`` and ``rhe(3, 1) = 2``.
+``rhe(x, 0) = x``.
 
 4.2 Formats
 -----------
@@ -530,8 +534,9 @@ bank instead of a work buffer.
 
 Every butterfly works on each real component in the steps below.
 
-1. Pre-shift. ``a_s = rshr(a, sh)`` and ``b_s = rshr(b, sh)``, with sh in
-   {0, 1, 2}. Pass 0 always uses sh = 1.
+1. Pre-shift. ``a_s = round(a, sh)`` and ``b_s = round(b, sh)``, with sh in
+   {0, 1, 2} and the rounding of the release listed below. Pass 0 always
+   uses sh = 1.
 2. Twiddle, in passes 1 to 10 and 12 to 21.
    ``t_re = rshr(b_re c - b_im s, 22)`` and
    ``t_im = rshr(b_re s + b_im c, 22)``, with c and s the lane's cosine and
@@ -548,6 +553,29 @@ magnitude, to within rounding, so an output stays below
 2^21 (1 + sqrt 2) < 2^23 and needs no saturation. The block exponent E is the sum of every pass's sh, pass 0's
 included. It is kept in a register beside each buffer and carried through the
 passes.
+
+The two releases differ only in the rounding of the pre-shift, as listed
+below. Release 1.1 reads 0x02 in the version field of the ID register
+(*Deodar-CDCS Interface*, section 4.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Release
+     - Pre-shift
+     - Round bit added to ``x >>> sh``
+   * - 1.0
+     - ``rshr(x, sh)``, half up
+     - x[sh-1]
+   * - 1.1
+     - ``rhe(x, sh)``, half to even
+     - x[sh-1] AND (x[sh] OR any of x[sh-2:0])
+
+The round bit is 0 when sh = 0. It is formed in the first stage of the
+butterfly beside ``x >>> sh`` and added later, by the recoding of the
+multiplicands and by the point a in the second stage, so release 1.1 adds no
+register. The twiddle and window products round half up in both releases.
 
 4.7 Window
 ----------
@@ -591,9 +619,10 @@ A sharp window on a large dispersion can lift a part above 2.0, and the part
 then saturates. In the bench's saturating case (A = 0xE440F90D7E6C,
 N1 = 802, T = 0) the exact set reaches 2.018 at bin 0.
 
-The rounding of the commit itself moves a part by at most 1/2 LSB. Its
-half-up bias is 2^-(k+1) LSB on average (1/128 LSB at k = 6), which is
-negligible. The larger bias of the pre-shifts is described in section 4.10.
+The commit rounds half up in both releases. It moves a part by at most
+1/2 LSB, and its bias is 2^-(k+1) LSB on average (1/128 LSB at k = 6), which
+is negligible. The larger bias of release 1.0's pre-shifts is described in
+section 4.10.
 
 4.9 Cross-fade blend
 --------------------
@@ -613,43 +642,77 @@ an exact forward DFT scaled by 1/N. It is saturated to the coefficient range
 as the commit is. The error of a part is the committed value less the
 reference, in LSBs of Q1.14 (2^-14).
 
-The block meets the bounds below at every setting that the registers allow,
-that is, A over its whole 48-bit range and N1 and T each from 0 to 2,047
-(*Deodar-CDCS Interface*, section 4.2). The bounds do not depend on LANES,
-because the lanes' phases are exact and the passes do the same arithmetic at
-every lane count.
+Each release meets its bounds below at every setting that the registers
+allow, that is, A over its whole 48-bit range and N1 and T each from 0 to
+2,047 (*Deodar-CDCS Interface*, section 4.2). Release 1.0 rounds the
+pre-shifts half up and release 1.1 half to even, and both round the commit
+half up (sections 4.6 and 4.8). The bounds do not depend on LANES, because
+the lanes' phases are exact and the passes do the same arithmetic at every
+lane count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 32
+   :widths: 30 13 21 13 23
 
    * - Error
-     - Bound
+     - Release 1.0
      - Accuracy sweep 01
+     - Release 1.1
+     - Accuracy sweep 03
    * - Any part, any setting
      - 17 LSB
      - 17.00 LSB (A = 0x70, bin 0)
+     - 4.2 LSB
+     - 4.10 LSB (A = 0xFFFFFD4891E4, bin 1,024)
+   * - Any part, abs(A) <= 4,096
+     - 17 LSB
+     - 17.00 LSB
+     - 0.7 LSB
+     - 0.68 LSB
    * - Any part, abs(A) > 4,096
      - 13 LSB
      - 13.00 LSB (bin 0)
+     - 4.2 LSB
+     - 4.10 LSB
+   * - Bin 0
+     - 17 LSB
+     - 17.00 LSB
+     - 0.75 LSB
+     - 0.70 LSB
+   * - Bins 1 to 7
+     - not bounded
+     - 8.00 LSB
+     - 1.1 LSB
+     - 1.01 LSB
    * - Bins 8 to 2,047, abs(A) > 4,096
      - 5 LSB
      - 5.00 LSB
+     - 4.2 LSB
+     - 4.10 LSB
    * - RMS over the 4,096 parts of one set
      - 0.52 LSB
      - 0.514 LSB
+     - 0.48 LSB
+     - 0.473 LSB
    * - RMS over every part of the sweep
      - not bounded
      - 0.336 LSB
+     - not bounded
+     - 0.205 LSB
 
-The bounds are the worst cases found, not proved ones. Accuracy sweep 01 ran
-the model on 38,186 settings: the bench cases, a grid of corners, every A
-from -4,096 to 4,096 at three windows, 8,000 random settings and a local
-search around the worst. The model test
-``test_accuracy_within_stated_bounds`` holds the bounds on 15 of these
-settings, the worst ones included, and
+The bounds are the worst cases found by a sweep of the model, not proved
+ones. Accuracy sweep 01 ran the model of release 1.0 on 38,186 settings: the
+bench cases, a grid of corners, every A from -4,096 to 4,096 at three
+windows, 8,000 random settings and a local search around the worst. Accuracy
+sweep 03 ran the model of release 1.1 on the same groups with the same seed,
+38,178 settings after its own search. The model test
+``test_accuracy_within_stated_bounds`` holds the largest error, the error at
+bin 0 (release 1.1 only) and the RMS of one set on 15 settings in release 1.0
+and 19 in release 1.1, the worst ones of the sweeps included.
 ``test_accuracy_check_rejects_truncation`` shows that the same check fails
-when the pre-shift and the commit truncate instead of rounding.
+when the pre-shift and the commit truncate instead of rounding. In release
+1.1, ``test_accuracy_check_rejects_half_up_pre_shift`` shows that it fails on
+14 of the 19 settings when the pre-shift rounds half up as in release 1.0.
 
 **Phase.** The 48-bit phase of every lane equals A f(k)^2 mod 2^48 exactly at
 all 2,048 bins, for every A and at 2, 4 and 8 lanes. Every lane operation is
@@ -663,27 +726,27 @@ random values, at each lane count.
 when delta2 is 1 LSB high. The only phase error is
 the truncation to 24 bits at the sin/cos input (section 4.3).
 
-**Bias at the lowest bins.** Rounding half up is biased. A pre-shift by one
-bit (section 4.6) leaves an error of 0 on an even component and +1/2 LSB on
-an odd one, +1/4 LSB on average, and a shift by two bits leaves +1/8 LSB on
-average. Every pass with sh > 0 therefore adds an offset of about
-(1 + j) / 4 LSB of its own scale to all 2,048 points. The later stages keep
-the mean of the offset over the points and each later shift halves it, so
-when every inverse pass shifts, the offsets of passes 0 to 11 reach the
-window as about (1 + j) / 2 LSB of pass 11's scale. The window weights this
-offset and the forward transform sums it into bin 0, where each part is
-raised by about
+**Bias of release 1.0 at the lowest bins.** Rounding half up is biased. A
+pre-shift by one bit (section 4.6) leaves an error of 0 on an even component
+and +1/2 LSB on an odd one, +1/4 LSB on average, and a shift by two bits
+leaves +1/8 LSB on average. Every pass with sh > 0 therefore adds an offset
+of about (1 + j) / 4 LSB of its own scale to all 2,048 points. The later
+stages keep the mean of the offset over the points and each later shift
+halves it, so when every inverse pass shifts, the offsets of passes 0 to 11
+reach the window as about (1 + j) / 2 LSB of pass 11's scale. The window
+weights this offset and the forward transform sums it into bin 0, where each
+part is raised by about
 
     S / 2 x 2^(E11 - 19) LSB,
 
 with S the sum of the window weights as fractions of 1.0 (at most 2,048) and
 E11 the block exponent after pass 11. The share of the offsets that varies
-over the points lands on bins 1 to 7, with up to 8 LSB in the sweep. The
-forward passes add little, because at E11 = 13 none of them shifts and at
-E11 = 12 at most one does. A spread time response has a smaller E11 and
+over the points lands on bins 1 to 7, with up to 8 LSB in accuracy sweep 01.
+The forward passes add little, because at E11 = 13 none of them shifts and
+at E11 = 12 at most one does. A spread time response has a smaller E11 and
 therefore a bias smaller by 2^(E11 - 13). With the whole window flat and
-E11 = 13 the estimate is 16 LSB. The sweep's worst is 13 LSB for
-abs(A) > 4,096, because the dropped bits are not all random.
+E11 = 13 the estimate is 16 LSB. The worst of accuracy sweep 01 is 13 LSB
+for abs(A) > 4,096, because the dropped bits are not all random.
 
 Where abs(A) is a few hundred or less, the sine parts of H(k) are only a few
 LSBs and many components of the inverse passes are 1. Rounding half up keeps
@@ -692,10 +755,15 @@ through every shift instead of a quarter. Of all A up to 4,096 in magnitude
 this lifts only A = 0x20 and A = 0x70 above 13 LSB, to 16 and 17 LSB in the
 imaginary part of bin 0 and 16 and 15 LSB in that of bin 1,024.
 
-The bias is open, and the RTL is not changed for it. Rounding half to even
-at the pre-shifts and the commit would remove it. In the model that lowers
-the worst error over the same sweep to 4.04 LSB, with at most 0.70 LSB at
-bin 0 (accuracy sweep 02, a what-if of the model only).
+**Release 1.1.** Rounding the pre-shifts half to even removes the bias. An
+exact half goes down as often as up, so no pass adds an offset on average.
+Over accuracy sweep 03 the error is at most 0.70 LSB at bin 0 and 1.01 LSB at
+bins 1 to 7. The largest error left is 4.10 LSB in the real part of bin 1,024
+(A = 0xFFFFFD4891E4, N1 = 2, T = 1,878). Rounding half up gives the same set
+8.00 LSB at bin 0, so the error at bin 1,024 is not part of the bias.
+Rounding the commit half to even as well changes the totals by less than
+0.1 LSB (4.04 LSB at most and 0.70 LSB at bin 0 in accuracy sweep 02, a
+what-if of the model), so the commit keeps rounding half up.
 
 5. Memories
 ===========
