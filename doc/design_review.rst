@@ -18,7 +18,10 @@ were found while the specification was written. Rows DR-18 to DR-23 come
 from a second reading of the plan. Each holds for the plan's text, and each
 was run as a directed test on the design. Only DR-23 failed there, and the
 design was changed for it. The others had been settled in the specification
-before the RTL was written.
+before the RTL was written. DR-24 comes from a reading of the plan of
+revision 1.1. Its faults were settled in the ECO's scripts before the ECO
+ran, and of them only the moved clock wire was also seen, on a first trial
+that repaired after routing.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +302,28 @@ before the RTL was written.
        must synchronize it first.
      - make reset-sync (the reset changes only at a clock edge, 400 offsets;
        the former synchronizer fails it), +test=reset_dsp
+   * - DR-24
+     - Revision 1.1 (rounding half to even at the pre-shifts, version field
+       0x02) as a functional ECO on release 1.0's routed layout. A reading
+       of the plan found five faults. A fresh synthesis of the whole patched
+       copy need not match release 1.0's multipliers gate for gate, so
+       equivalence is left undecided. The ECO's route can move clock wires,
+       and the FF macro offset of -48.4 ps has 1.6 ps to its bound. The
+       version constant is folded into the hrdata mux, so a change set of
+       registers alone misses hrdata[9:8]. The plan gave no CI time. A
+       frozen start as a router database cannot be read by sign-off, and a
+       bound on rerouted nets breaks when the router moves neighbours.
+     - medium
+     - The reference netlist is release 1.0's synthesized netlist with the
+       22 changed cones spliced in from the patched synthesis. The ECO
+       repairs the new cones before its only detailed route and compares
+       every clock net's wiring with release 1.0's. The change set names
+       hrdata[8] and hrdata[9]. The README states the measured CI time. The
+       frozen start is release 1.0's routed DEF, and rerouted nets are
+       recorded without a bound.
+     - make rounding-reference-equivalence (proved equal, ECO 01) and
+       revision sign-off 01's equiv check; make rounding-compare (0 of 477
+       clock nets changed) and make rounding-checks (skew plan before and
+       after); make rounding-equivalence-fails (release 1.0's netlist
+       differs at hrdata[8] and hrdata[9]); CI on a clean clone (README);
+       revision sign-off 01's frozen check (7 of 7)

@@ -120,3 +120,15 @@ rounding-signoff: rounding-compare $(REV_SPLICE)/reference.v
 
 rounding-ci: rounding-model-test rounding-bench-fails rounding-function rounding-eco rounding-compare \
              rounding-layout rounding-reference-equivalence rounding-routed-equivalence rounding-equivalence-fails
+
+# ------------------------------------------------------------------------------
+# Picture of the revision's layout
+# ------------------------------------------------------------------------------
+.PHONY: rounding-picture
+
+rounding-picture: $(REV_ECO)/final.gds flow/picture.tcl
+	@mkdir -p doc/images
+	$(call run_eco,picture,routed layout of revision 1.1,\
+	    env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(REV_ECO)/final.def PICTURE_PNG=$(REV)/routed_full.png \
+	        PICTURE_WIDTH=1600 $(VIEWER) flow/picture.tcl)
+	$(RESIZE) $(REV)/routed_full.png -resize 480x -colors 32 doc/images/routed_1_1.png

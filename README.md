@@ -27,6 +27,43 @@ limits beside them, the goals judged and the record compared with
 "Targets and results" is met. What stays open is listed under "Open", and
 `make handoff` builds the hand-off set from a clean checkout.
 
+## Revision 1.1
+
+Revision 1.1 rounds the butterflies' pre-shifts half to even, keeps the
+commit's rounding half up, and reads 0x02 in the ID register's version field
+(specification, sections 4.6, 4.8 and 4.10; interface, ID register). It is
+made as a functional ECO on release 1.0's routed layout, which stays exactly
+buildable: its RTL, tests, constraints and flow scripts are unchanged, and
+the revision lives as patches in `eco/rounding/` that make applies to a copy
+of the sources (`make rounding-copy`). The figures below come from ECO 01 and
+revision sign-off 01 on commit 6fe2faf (`runs/eco_01.rst`), on release 1.0's
+build of the same commit. The ECO adds 197 cells, removes 98, resizes and
+moves none, and keeps the wiring of all 477 clock nets.
+
+![Routed layout of revision 1.1](doc/images/routed_1_1.png)
+
+| Figure | 1.0 | 1.1 | Run |
+|---|---|---|---|
+| Largest coefficient error, any part | 17.00 LSB | 4.10 LSB | accuracy sweeps 01 and 03 (worst found, not proved) |
+| Largest error at bin 0 | 17.00 LSB | 0.70 LSB | accuracy sweeps 01 and 03 |
+| Worst set RMS error | 0.514 LSB | 0.473 LSB | accuracy sweeps 01 and 03 |
+| Bench cases, any part / bin 0 | not measured | 1.40 / 0.05 LSB (goals 5 and 1) | revision sign-off 01 |
+| Setup func SS / TT / FF | +30.0 / +132.0 / +178.2 ps | +33.2 / +135.8 / +178.4 ps | sign-off 05, revision sign-off 01 |
+| Hold func SS / TT / FF | +19.5 / +12.1 / +6.1 ps | +19.5 / +12.1 / +6.1 ps | sign-off 05, revision sign-off 01 |
+| Synthesized cells, cell area | 97,952, 16,151.7 um2 | 98,023, 16,161.5 um2 | sign-off 05, revision sign-off 01 |
+| Power, drop | 269.3 mW, 1.69% | 269.3 mW, 1.69% | sign-off 05, revision sign-off 01 |
+| Cells added / removed / resized / moved | | 197 / 98 / 0 / 0 (bounds 214 / 121 / 0 / 0) | revision sign-off 01, frozen |
+| Nets rerouted | | 460 | revision sign-off 01, frozen |
+| FF macro clock offsets | -48.4 to -44.0 ps | -48.4 to -44.0 ps (bound -50) | `make rounding-checks` on ECO 01 |
+
+Revision sign-off 01 passed every check but record, which had no row for the
+revision yet, with the frozen check on ports, pins, pin order, outline, clock
+tree and placement (the 98 removed gates excepted). Revision sign-off 02
+repeats it with `--record`. Release 1.1 is not tagged: `make signoff` of both
+configurations from a clean clone and the revision's release run have not
+been run. The CI of commit 6fe2faf's successor on a clean clone is given
+under "Use".
+
 ## Status
 
 The block is signed off and released as 1.0. Sign-off 05 (`make signoff` in
@@ -155,7 +192,8 @@ resets and scan.
 * sign-off's rtl check proves 17,252 of 18,666 registers' next states. The
   other 1,414, in the butterflies' product registers, rest on 20,000 random
   cycles (sign-off 05).
-* Rounding half up at the butterflies' pre-shifts in passes 0 to 11 adds
+* Release 1.0 only: rounding half up at the butterflies' pre-shifts in
+  passes 0 to 11 adds
   about +1/4 LSB to every point at each shift, and the forward transform
   sums this offset into the lowest bins: up to 13 LSB at bin 0 and 8 LSB at
   bins 1 to 7 for abs(A) > 4,096, and 16 and 17 LSB at bin 0 for A = 0x20
@@ -163,8 +201,17 @@ resets and scan.
   specification, section 4.10). The commit's own rounding adds only
   1/128 LSB. The RTL is not changed for it. Rounding half to even would
   leave at most 0.70 LSB at bin 0 and 4.04 LSB anywhere (accuracy sweep 02,
-  model only). The accuracy bounds are the worst cases of a sweep, not
-  proved ones.
+  model only). Revision 1.1 removes this bias (0.70 LSB at bin 0 and
+  4.10 LSB anywhere, accuracy sweep 03). The accuracy bounds of both
+  revisions are the worst cases of a sweep, not proved ones, and sweep 03's
+  search chased only the largest error of each set.
+* Revision 1.1: release 1.0's netlist is proved different from the patched
+  RTL only at hrdata[8] and hrdata[9], where the checker stops, so the 20
+  registers of the change set rest on the reasoning in `runs/eco_01.rst` and
+  on the proof that the reference netlist, with only those cones replaced,
+  equals the patched RTL. `make rounding-bench-fails` runs only the workload
+  run on release 1.0's rounding. The 1.1 hand-off set carries the run name
+  given to make, and its manifest names the commit of the main tree.
 * The global router reports 87 gcell edges over its 25% reserve at the
   work-buffer channel corners, none short of tracks (route 04).
 * Paths through the macros are estimates, because their timing view is
@@ -212,6 +259,10 @@ committed.
 | `make views-compare` | Each view's port timing against flat timing of the same database and corner (`build/views/views_vs_flat.rpt`) |
 | `make handoff` | The hand-off set in `build/handoff/` with its manifest (`HANDOFF_RUN` names the run), checked complete and against the RTL's ports (`handoff-fails` sees the check reject bad sets) |
 | `make integration-tables RUN=NAME` | Regenerates the datasheet's tables (`doc/integration_tables.rst`) from the routed DEF, the abstract, the func views and the scan chains (`integration-tables-fails` sees the generator reject bad inputs) |
+| `make rounding-eco` | Revision 1.1: the patched copy, its synthesis, the reference netlist of spliced cones and the ECO on release 1.0's routed layout, in `build/rounding/` |
+| `make rounding-compare` | Cells added, removed, resized and moved, nets rerouted, and the clock nets' wiring against release 1.0's (fails if a clock wire moved) |
+| `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
+| `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
