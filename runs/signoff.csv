@@ -14,3 +14,20 @@ cdcs,setup_slack_ns,0.029983
 cdcs,synth_cells,97952
 cdcs,timed_endpoints,79820
 cdcs,wire_length_um,603741
+cdcs-rounding,bench_bin0_error_lsb,0.000192
+cdcs-rounding,bench_coef_error_lsb,1.40263
+cdcs-rounding,bench_fade_step_cycles,128
+cdcs-rounding,bench_update_cycles,11572
+cdcs-rounding,cell_area_um2,16161.5
+cdcs-rounding,core_area_um2,53610.1
+cdcs-rounding,die_area_um2,55647.1
+cdcs-rounding,excepted_endpoints,192
+cdcs-rounding,exceptions,12
+cdcs-rounding,hold_slack_ns,0.006079
+cdcs-rounding,max_delays_ns,0.709
+cdcs-rounding,period_ns,0.709
+cdcs-rounding,power_mw,269.247
+cdcs-rounding,setup_slack_ns,0.033171
+cdcs-rounding,synth_cells,98023
+cdcs-rounding,timed_endpoints,79820
+cdcs-rounding,wire_length_um,605985
