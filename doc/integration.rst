@@ -474,3 +474,34 @@ subordinate's registers, which hold no macro. The port arcs of section 6.2
 and the budgets of section 6.1 therefore do not rest on the macros' view. The
 drop of section 4.3 loads the macros with the fixed figures of 8 mW and 4 mW
 on top of their typical view, so it is an estimate as well.
+
+10. Revision 1.1
+================
+
+Revision 1.1 is release 1.0's layout with the rounding cones of the
+butterflies and the hrdata[9:8] read mux replaced (ECO 01). Pins, outline,
+keep-out, orientations, supply and the clock trees are those of release 1.0,
+and the wiring of every clock net is unchanged, so sections 2 to 5 and 7 to 9
+hold as written. The skew plan differs by one SS macro offset of 0.1 ps, and
+the FF macro offsets still lie between -48.4 and -44.0 ps. The drop stays at
+1.69% of VDD (revision sign-off 01).
+
+The views of revision 1.1 were written from the ECO layout by ``make
+rounding-checks`` on ECO 01. The figures that moved against release 1.0's
+views are listed below.
+
+==================================  =============  =============
+Figure (func unless named)          Release 1.0    Revision 1.1
+==================================  =============  =============
+clk_dsp minimum period, SS          684.4 ps       678.5 ps
+clk_dsp minimum period, TT          493.0 ps       485.4 ps
+clk_dsp minimum period, FF          391.5 ps       384.8 ps
+AHB-Lite output hold, FF            78.8 ps        73.4 ps
+AHB-Lite output hold, shift FF      21.8 ps        16.9 ps
+coef_* output hold, FF              41.3 ps        36.8 ps
+==================================  =============  =============
+
+The AHB-Lite figures moved because the version field changes the hrdata
+read mux. The coef_* output delays are equal in both views, and only the
+register that the view refers the hold to changed, which moves the figure by
+4.5 ps. The tables of ``doc/integration_tables.rst`` are release 1.0's.

@@ -167,6 +167,17 @@ faults not applicable. Its only failure was record, because
     SIGNOFF FAIL cdcs-rounding (not signed off): 29 passed; failed: record;
       not applicable: antenna, rebuilt, levels, faults
 
-Not run yet: ``make signoff`` of both configurations from a clean clone, and
-the release run of the revision's configuration. Release 1.1 is not tagged
-until both pass.
+Revision sign-off 02, on the same build with ``--record``, ended in SIGNOFF
+PASS and wrote the revision's 17 rows into ``runs/signoff.csv``:
+
+::
+
+    PASS  goals        9 of 9 items passed, 0 s
+            note: nets_rerouted = 460, with no bound
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cdcs-rounding: 29 passed; not applicable: antenna, rebuilt,
+      levels, faults, record
+
+Not run: ``make signoff`` of both configurations from a clean clone, which
+compares both records. Release 1.1 is not tagged until it passes and the
+revision's release run passes.

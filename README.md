@@ -58,11 +58,12 @@ moves none, and keeps the wiring of all 477 clock nets.
 
 Revision sign-off 01 passed every check but record, which had no row for the
 revision yet, with the frozen check on ports, pins, pin order, outline, clock
-tree and placement (the 98 removed gates excepted). Revision sign-off 02
-repeats it with `--record`. Release 1.1 is not tagged: `make signoff` of both
-configurations from a clean clone and the revision's release run have not
-been run. The CI of commit 6fe2faf's successor on a clean clone is given
-under "Use".
+tree and placement (the 98 removed gates excepted). Revision sign-off 02, on
+the same build with `--record`, ended in SIGNOFF PASS with 29 checks passed
+and wrote the revision's rows into `runs/signoff.csv`. The datasheet's
+section 10 gives the view figures of 1.1 that moved. Release 1.1 is not
+tagged, because `make signoff` of both configurations from a clean clone,
+which compares both records, has not been run.
 
 ## Status
 
