@@ -61,9 +61,10 @@ revision yet, with the frozen check on ports, pins, pin order, outline, clock
 tree and placement (the 98 removed gates excepted). Revision sign-off 02, on
 the same build with `--record`, ended in SIGNOFF PASS with 29 checks passed
 and wrote the revision's rows into `runs/signoff.csv`. The datasheet's
-section 10 gives the view figures of 1.1 that moved. Release 1.1 is not
-tagged, because `make signoff` of both configurations from a clean clone,
-which compares both records, has not been run.
+section 10 gives the view figures of 1.1 that moved. Revision release run
+01 (`--release`, same build) ended in SIGNOFF PASS with 30 checks passed,
+record compared. Release 1.1 is not tagged, because `make signoff` of both
+configurations from a clean clone has not been run.
 
 ## Status
 
@@ -244,7 +245,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL |
+| `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci` |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks and the hand-off set |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
@@ -266,6 +267,10 @@ committed.
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
+
+`make ci` from a clean clone of commit cf8338b (revision 1.1 included) took
+62.7 minutes on this machine at the pinned thread counts, with a whole
+sign-off running beside it, and passed.
 
 The documents are `doc/specification.rst` (the specification),
 `doc/interface.rst` (ports, registers and protocols), `doc/integration.rst`
