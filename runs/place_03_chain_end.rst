@@ -2,9 +2,9 @@
 .. place_03_chain_end.rst  Chain ending on a synchronizer
 .. ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 Placement 03: a chain ended on a synchronizer stage
-==================================================
+===================================================
 
 The floorplan check on placement 02 failed on one item::
 

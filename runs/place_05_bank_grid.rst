@@ -2,9 +2,9 @@
 .. place_05_bank_grid.rst  Placement after the bank grid gained M6
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Placement 05: bank columns with their own M6
-===========================================
+============================================
 
 The drop analysis of the floorplan showed that the bank macros' grid made the
 drop worse, not better (Drop 01). Its M7 straps had no M6 to land on, because

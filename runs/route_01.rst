@@ -20,22 +20,22 @@ ports met logic directly and sign-off's electrical check failed on them.
 Figures are from RTL commit 7523d8a at four lanes, extracted, from the flow's
 own reports (``build/flow/logs``, ``build/route/reports``).
 
-==============================  ===================  ===================
-Figure                          Trial route          Route 01
-==============================  ===================  ===================
-Router violations               36 (M4, macro joins)  0
-Global-route edges over reserve 74, none short        71, none short
-Setup WNS func SS / FF          +2.4 / +163.5 ps     +3.4 / +164.3 ps
-Hold WNS func SS / FF           +21.9 / +5.0 ps      +18.3 / +6.0 ps
-Setup WNS shift SS              +5,466 ps            +5,471 ps
-Hold WNS shift SS / FF          +22.0 / +6.7 ps      +18.3 / +6.0 ps
-clk_dsp insertion SS / FF       325.5 / 224.7 ps     303.7 / 211.1 ps
-clk_dsp skew SS / FF            26.1 / 20.5 ps       22.5 / 18.7 ps
-Macro offsets SS                -51.2 to -54.6 ps    -48.6 to -54.8 ps
-Macro offsets FF                -33.7 to -36.2 ps    -41.2 to -47.7 ps
-Hold buffers                    1.45% of cell area   0.73% of cell area
-SLVT share of cells             5.8%                 15.5%
-==============================  ===================  ===================
+===============================  ====================  ==================
+Figure                           Trial route           Route 01
+===============================  ====================  ==================
+Router violations                36 (M4, macro joins)  0
+Global-route edges over reserve  74, none short        71, none short
+Setup WNS func SS / FF           +2.4 / +163.5 ps      +3.4 / +164.3 ps
+Hold WNS func SS / FF            +21.9 / +5.0 ps       +18.3 / +6.0 ps
+Setup WNS shift SS               +5,466 ps             +5,471 ps
+Hold WNS shift SS / FF           +22.0 / +6.7 ps       +18.3 / +6.0 ps
+clk_dsp insertion SS / FF        325.5 / 224.7 ps      303.7 / 211.1 ps
+clk_dsp skew SS / FF             26.1 / 20.5 ps        22.5 / 18.7 ps
+Macro offsets SS                 -51.2 to -54.6 ps     -48.6 to -54.8 ps
+Macro offsets FF                 -33.7 to -36.2 ps     -41.2 to -47.7 ps
+Hold buffers                     1.45% of cell area    0.73% of cell area
+SLVT share of cells              5.8%                  15.5%
+===============================  ====================  ==================
 
 The shift repair runs before the func repair. In the other order the shift
 hold repair padded the paths from coef_ready to coef_data after func had

@@ -32,19 +32,19 @@ there. The verdict lines:
 1. Figures
 ==========
 
-==============================  ==================  ==================
-Figure                          Sign-off 01         Sign-off 02
-==============================  ==================  ==================
-Setup slack func SS / TT / FF   +6.4 / +115.0 / +169.6 ps  +25.3 / +138.6 / +180.4 ps
-Hold slack func SS / TT / FF    +18.2 / +11.2 / +6.0 ps    +18.5 / +12.0 / +6.8 ps
-Setup slack shift SS            +5,483.6 ps         +5,471.3 ps
-Clock skew, port skew           35.6 ps, 23.9 ps    42.5 ps, 26.9 ps
-Static drop                     1.56% (pin sources) 1.31% (20 um feed points)
-Power, workload                 269.2 mW            269.8 mW
-Cells placed, utilization       105,624, 62.4%      106,334, 62.6%
-Router violations, DRC          0, 0                0, 0
-Failed checks                   4                   0
-==============================  ==================  ==================
+=============================  =========================  ==========================
+Figure                         Sign-off 01                Sign-off 02
+=============================  =========================  ==========================
+Setup slack func SS / TT / FF  +6.4 / +115.0 / +169.6 ps  +25.3 / +138.6 / +180.4 ps
+Hold slack func SS / TT / FF   +18.2 / +11.2 / +6.0 ps    +18.5 / +12.0 / +6.8 ps
+Setup slack shift SS           +5,483.6 ps                +5,471.3 ps
+Clock skew, port skew          35.6 ps, 23.9 ps           42.5 ps, 26.9 ps
+Static drop                    1.56% (pin sources)        1.31% (20 um feed points)
+Power, workload                269.2 mW                   269.8 mW
+Cells placed, utilization      105,624, 62.4%             106,334, 62.6%
+Router violations, DRC         0, 0                       0, 0
+Failed checks                  4                          0
+=============================  =========================  ==========================
 
 The project's own checks on route 02: ``make skew-report`` (insertion
 333.8 ps, skew 35.0 ps, macro offsets -60.7 to -54.3 ps at SS and -48.2 to
