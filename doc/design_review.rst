@@ -326,4 +326,5 @@ that repaired after routing.
        clock nets changed) and make rounding-checks (skew plan before and
        after); make rounding-equivalence-fails (release 1.0's netlist
        differs at hrdata[8] and hrdata[9]); CI on a clean clone (README);
-       revision sign-off 01's frozen check (7 of 7)
+       revision sign-off 01's frozen check (7 of 7), repeated from a clean
+       clone by revision sign-off 03 with the same figures

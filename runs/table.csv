@@ -13,3 +13,10 @@ signoff_04,6cb6b3f,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,
 release_01,6cb6b3f,4,released (release bars),30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_04.rst
 signoff_05,cee4ae4,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_05.rst
 release_02,cee4ae4,4,released (release bars),30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_05.rst
+rounding_signoff_01,6fe2faf with eco/rounding patches,4,signed off but record (no row yet),33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,eco_01.rst
+rounding_signoff_02,6fe2faf with eco/rounding patches,4,signed off (record written),33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,eco_01.rst
+rounding_release_01,6fe2faf with eco/rounding patches,4,released (release bars),33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,eco_01.rst
+signoff_06,e6ad82b,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_06.rst
+rounding_signoff_03,e6ad82b with eco/rounding patches,4,signed off,33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,signoff_06.rst
+rounding_release_02,e6ad82b with eco/rounding patches,4,released (release bars),33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,signoff_06.rst
+release_03,e6ad82b,4,released (release bars),30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_06.rst

@@ -35,10 +35,13 @@ commit's rounding half up, and reads 0x02 in the ID register's version field
 made as a functional ECO on release 1.0's routed layout, which stays exactly
 buildable: its RTL, tests, constraints and flow scripts are unchanged, and
 the revision lives as patches in `eco/rounding/` that make applies to a copy
-of the sources (`make rounding-copy`). The figures below come from ECO 01 and
-revision sign-off 01 on commit 6fe2faf (`runs/eco_01.rst`), on release 1.0's
-build of the same commit. The ECO adds 197 cells, removes 98, resizes and
-moves none, and keeps the wiring of all 477 clock nets.
+of the sources (`make rounding-copy`). Release 1.1 is the commit tagged
+`v1.1`. The figures below come from ECO 01 and revision sign-off 01 on
+commit 6fe2faf (`runs/eco_01.rst`), on release 1.0's build of the same
+commit, and revision sign-off 03 on a fresh clone of commit e6ad82b gave
+every one of them again (`runs/signoff_06.rst`). The ECO adds 197 cells,
+removes 98, resizes and moves none, and keeps the wiring of all 477 clock
+nets.
 
 ![Routed layout of revision 1.1](doc/images/routed_1_1.png)
 
@@ -51,7 +54,7 @@ moves none, and keeps the wiring of all 477 clock nets.
 | Setup func SS / TT / FF | +30.0 / +132.0 / +178.2 ps | +33.2 / +135.8 / +178.4 ps | sign-off 05, revision sign-off 01 |
 | Hold func SS / TT / FF | +19.5 / +12.1 / +6.1 ps | +19.5 / +12.1 / +6.1 ps | sign-off 05, revision sign-off 01 |
 | Synthesized cells, cell area | 97,952, 16,151.7 um2 | 98,023, 16,161.5 um2 | sign-off 05, revision sign-off 01 |
-| Power, drop | 269.3 mW, 1.69% | 269.3 mW, 1.69% | sign-off 05, revision sign-off 01 |
+| Power, drop | 269.3 mW, 1.69% | 269.2 mW, 1.69% | sign-off 05, revision sign-off 01 |
 | Cells added / removed / resized / moved | | 197 / 98 / 0 / 0 (bounds 214 / 121 / 0 / 0) | revision sign-off 01, frozen |
 | Nets rerouted | | 460 | revision sign-off 01, frozen |
 | FF macro clock offsets | -48.4 to -44.0 ps | -48.4 to -44.0 ps (bound -50) | `make rounding-checks` on ECO 01 |
@@ -61,15 +64,24 @@ revision yet, with the frozen check on ports, pins, pin order, outline, clock
 tree and placement (the 98 removed gates excepted). Revision sign-off 02, on
 the same build with `--record`, ended in SIGNOFF PASS with 29 checks passed
 and wrote the revision's rows into `runs/signoff.csv`. The datasheet's
-section 10 gives the view figures of 1.1 that moved. Revision release run
-01 (`--release`, same build) ended in SIGNOFF PASS with 30 checks passed,
-record compared. Release 1.1 is not tagged, because `make signoff` of both
-configurations from a clean clone has not been run.
+section 10 gives the view figures of 1.1 that moved.
+
+`make signoff HANDOFF_RUN=signoff_06` in a fresh clone of commit e6ad82b
+with an empty build folder rebuilt release 1.0 and ended in SIGNOFF PASS
+for both configurations with both records compared: sign-off 06 for
+`signoff/cdcs.toml` (29 passed) and revision sign-off 03 for
+`signoff/cdcs_rounding.toml` (30 passed, frozen included), and the project's
+checks, proofs, views and hand-off sets of both layouts passed (exit 0,
+61.3 minutes). Release 1.0's routed DEF came out byte-identical to sign-off
+05's. On the same build, revision release run 02 (`--release`) ended in
+SIGNOFF PASS with 30 checks passed and nothing unrun, and release run 03 of
+release 1.0 in SIGNOFF PASS with 29 (`runs/signoff_06.rst`).
 
 ## Status
 
-The block is signed off and released as 1.0. Sign-off 05 (`make signoff` in
-a fresh clone of commit cee4ae4) and release run 02 on the same build ended
+The block is signed off and released as 1.0 and as 1.1 (see "Revision
+1.1"). Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
 project's own checks passed on the same build: floorplan and keep-out, skew
@@ -246,7 +258,7 @@ committed.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci` |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks and the hand-off set |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks and the hand-off set of release 1.0, then `make rounding-signoff` |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
