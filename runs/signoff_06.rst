@@ -116,10 +116,9 @@ On the ECO layout (``make rounding-checks`` inside ``make rounding-signoff``):
     skew_plan: 64 figures, 0 outside the plan in 1.1
     check_handoff: 22 files, each view and netlist with exactly the 642 port bits of cdcs
 
-The revision's proofs in the same run: the reference netlist equals the
-patched RTL, and the ECO's routed netlist equals the reference netlist (both
-EQUIVALENT, exit 0, with scan_en and scan_mode held at 0 and 24 macros
-compared at their pins). The copy's model tests passed (58 passed).
+The revision's proofs in the same run: the reference netlist and the ECO's
+routed netlist each equal the patched RTL (both EQUIVALENT, exit 0, with
+scan_en and scan_mode held at 0 and the 24 macros compared at their pins). The copy's model tests passed (58 passed).
 
 3. Figures
 ==========
