@@ -280,9 +280,11 @@ committed.
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
-`make ci` from a clean clone of commit cf8338b (revision 1.1 included) took
-62.7 minutes on this machine at the pinned thread counts, with a whole
-sign-off running beside it, and passed.
+`make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
+commit 08790e3 (revision 1.1 included) took 56.2 minutes on this machine at
+the pinned thread counts, with nothing running beside it, and passed. A
+clean clone of commit cf8338b took 62.7 minutes with a whole sign-off
+running beside it.
 
 The documents are `doc/specification.rst` (the specification),
 `doc/interface.rst` (ports, registers and protocols), `doc/integration.rst`
