@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/prerequisites.mk
 
 BUILD    := build/flow
 ROUTE    := build/route
@@ -412,7 +413,7 @@ integration-tables-fails: views
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
-ci: model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
+ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
     rounding-ci
 
@@ -422,14 +423,51 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# The whole sign-off run, then the project's own checks; the run's verdict
-# decides the exit status once every check has run.
-.PHONY: signoff
-signoff: finish
-	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
-	$(MAKE) check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim routed-equivalence views handoff || status=1; \
-	$(MAKE) rounding-signoff || status=1; \
+# The prerequisites first, then the layout, the whole sign-off run and the
+# project's own checks. Every check runs, one after another, even after one
+# has failed, and the summary names each one that failed; the exit status is
+# non-zero when the run or any check failed. Revision 1.1 follows in the
+# same way (make -k lets each of its checks run).
+SIGNOFF_CHECKS := check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim \
+                  routed-equivalence views handoff
+
+define run_checks
+failed=""; \
+for check in $(2); do \
+    echo "$(1): $$check"; \
+    $(MAKE) --no-print-directory $$check || { failed="$$failed $$check"; echo "$(1): $$check FAIL"; }; \
+done; \
+if [ -n "$$failed" ]; then echo "$(1): checks failed:$$failed"; false; \
+else echo "$(1): all $(words $(2)) checks passed"; fi
+endef
+
+.PHONY: signoff signoff-release-1-0
+signoff: prerequisites
+	@$(MAKE) --no-print-directory signoff-release-1-0; status=$$?; \
+	$(MAKE) --no-print-directory -k rounding-signoff || status=1; \
 	exit $$status
+
+signoff-release-1-0: finish
+	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
+	$(call run_checks,signoff 1.0,$(SIGNOFF_CHECKS)) || status=1; \
+	exit $$status
+
+# The loop must go on to the next check after one fails, name the failed one
+# and end non-zero: here a prerequisites check short of a module, then the
+# real one.
+.PHONY: checks-loop-fails prerequisites-short
+prerequisites-short:
+	@$(MAKE) --no-print-directory prerequisites PREREQ_MODULES=cdcs_missing_module
+
+checks-loop-fails:
+	@mkdir -p build
+	@{ $(call run_checks,loop,prerequisites-short prerequisites); } > build/checks_loop.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^prerequisites: PASS' build/checks_loop.log && \
+	   grep -q '^loop: checks failed: prerequisites-short$$' build/checks_loop.log; then \
+	    echo "checks-loop-fails PASS (the loop ran the check after the failed one and ended with status $$status)"; \
+	else \
+	    echo "checks-loop-fails FAIL (status $$status), log in build/checks_loop.log"; exit 1; \
+	fi
 
 # Negative slack, a router violation, an illegal macro, an unconnected supply
 # or an unrouted net fails here unless signoff/pending lists it.

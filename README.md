@@ -255,6 +255,26 @@ and the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`. `build/` holds every generated file and is not
 committed.
 
+`make signoff` needs, on PATH or at the path given:
+
+| Needed | For |
+|---|---|
+| `signoff` | the sign-off runs |
+| the synthesis, layout, simulation and equivalence tools (`tools/README.rst`, section Prerequisites) | every stage of the flow, the simulations and the proofs |
+| OpenROAD (`openroad`) and KLayout (`klayout`) | the GDS merge and the layout picture |
+| Python 3 (`python3`) with the modules pytest and NumPy | the model, its tests and the flow's scripts |
+| git, rsync, patch, md5sum, cmp, sed, grep | the revision's patched copy and the stages' content stamps |
+| GNU time at `/usr/bin/time` | the time of each stage |
+| `FLOW_HOME` naming the flow scripts' folder with the ASAP7 platform | libraries, LEF and RC rules of the kit |
+
+`make prerequisites` checks each of these, and `make signoff` runs it before
+its first stage and stops at once with the names of what is missing
+(`make prerequisites-fails` sees the check reject a missing Python module
+and a PATH without the flow's tools). After each sign-off run every project
+check runs, one after another, even when one fails; the summary names each
+failed check, and the exit status is then non-zero. The pictures need
+ImageMagick (`convert`) as well.
+
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci` |
