@@ -5,7 +5,11 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk_dsp -period 709  [get_ports clk_dsp]
+# CDCS_DSP_PERIOD_PS sets the clk_dsp period of a speed grade; without it the
+# period is release 1.0's 709 ps.
+set dsp_period [expr {[info exists ::env(CDCS_DSP_PERIOD_PS)] ? $::env(CDCS_DSP_PERIOD_PS) : 709}]
+
+create_clock -name clk_dsp -period $dsp_period [get_ports clk_dsp]
 create_clock -name hclk    -period 2500 [get_ports hclk]
 
 set_clock_uncertainty -setup 21 [get_clocks clk_dsp]
@@ -77,7 +81,7 @@ set_output_delay {*}$outside -min 0    $bus_outputs
 # ------------------------------------------------------------------------------
 # rst_dsp_n is asynchronous and reaches only the reset synchronizer's clears.
 # The bound keeps its wire within one clk_dsp period, and hold has no meaning.
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_dsp_n]
+set_max_delay $dsp_period -ignore_clock_latency -from [get_ports rst_dsp_n]
 set_false_path -hold -from [get_ports rst_dsp_n]
 
 # Chains 0 to 14 hold clk_dsp flops and chain 15 hclk flops, so each chain
@@ -113,7 +117,7 @@ set dsp_captures [get_pins {
     u_cdc.snap_flat*/D
     u_cdc.snap_taper*/D
 }]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks hclk] -to $dsp_captures
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks hclk] -to $dsp_captures
 set_false_path -hold -from [get_clocks hclk] -to $dsp_captures
 
 # The status levels and the acknowledge return to hclk the same way, each
@@ -126,5 +130,5 @@ set bus_captures [get_pins {
     u_cdc.u_sync_set_valid.meta*/D
     u_cdc.u_sync_dsp_reset.meta*/D
 }]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk_dsp] -to $bus_captures
+set_max_delay $dsp_period -ignore_clock_latency -from [get_clocks clk_dsp] -to $bus_captures
 set_false_path -hold -from [get_clocks clk_dsp] -to $bus_captures

@@ -223,6 +223,30 @@ detailed_placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# The timing views need each scan_out port driven by a cell of its own
+# (constraints/cdcs_views.sdc), and repair may hang a functional load on the
+# buffer that drives one. A block setup that names scan_out_buffer gives each
+# such port a buffer of that cell beside its pin; without it nothing changes.
+if {[info exists scan_out_buffer] && $scan_out_buffer ne ""} {
+    set master [[ord::get_db] findMaster $scan_out_buffer]
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set net [$bterm getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} continue
+        set box  [$bterm getBBox]
+        set inst [odb::dbInst_create $block $master scan_out_driver$index]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        set own [odb::dbNet_create $block scan_out_net$index]
+        $bterm disconnect
+        $bterm connect $own
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $own
+        puts "cts: scan_out\[$index\] had [expr {[llength [$net getITerms]] - 1}] other loads, now its own $scan_out_buffer"
+    }
+    global_connect
+}
 detailed_placement
 check_placement
 

@@ -59,6 +59,24 @@ set width  [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
 
 set core_width  [snap_up [expr {$width - 2 * $m}] $core_x_step]
 set core_height [snap_up [expr {$aspect * $width - 2 * $m}] $core_y_step]
+
+# A block setup may give a frozen die instead, as {width height} in um; its
+# core keeps the same margin. The cells must then fit the budget it sets.
+if {[info exists die_size]} {
+    puts [format "floorplan: die solved from the cells %.3f x %.3f um, frozen die %.3f x %.3f um" \
+        [expr {$core_width + 2 * $m}] [expr {$core_height + 2 * $m}] {*}$die_size]
+    set core_width  [expr {[lindex $die_size 0] - 2 * $m}]
+    set core_height [expr {[lindex $die_size 1] - 2 * $m}]
+    foreach {value step} [list $core_width $core_x_step $core_height $core_y_step] {
+        if {abs($value / $step - round($value / $step)) > 1e-6} {
+            error "floorplan: frozen core side $value um is off the $step um step"
+        }
+    }
+    if {[info exists cell_area_budget] && $cell_area > $cell_area_budget} {
+        error [format "floorplan: cells %.1f um2 after scan exceed the budget of %.1f um2" \
+            $cell_area $cell_area_budget]
+    }
+}
 set die_width   [expr {$core_width + 2 * $m}]
 set die_height  [expr {$core_height + 2 * $m}]
 

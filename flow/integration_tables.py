@@ -2,7 +2,7 @@
 # integration_tables.py  Pin, supply, timing and scan tables for the top
 # ------------------------------------------------------------------------------
 """Usage: integration_tables.py --run NAME --def DEF --lef LEF --views SS TT FF
-                             --chains CHAINS --out FOLDER"""
+                             --chains CHAINS --out FOLDER [--period-ps PS]"""
 
 import argparse
 import hashlib
@@ -725,9 +725,9 @@ PORT_ORDER = ["clk_dsp", "coef_valid", "coef_last", "coef_data", "coef_ready", "
               "hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hready", "hwdata",
               "hrdata", "hreadyout", "hresp", "irq", "rst_dsp_n", "clk_scan", "scan_mode", "scan_en",
               "scan_in", "scan_out"]
-NOTES = {
-    "rst_dsp_n": "the 709 ps bound on the asynchronous reset",
-}
+def port_notes(period_ps):
+    """Notes of the timing table's rows; the reset's bound is one clk_dsp period."""
+    return {"rst_dsp_n": f"the {period_ps:g} ps bound on the asynchronous reset"}
 
 # Rows of a timing table: label, timing types, tables read, and whether the
 # worst value is the largest or the smallest.
@@ -740,7 +740,7 @@ CLOCK_ROWS = [("clock tree path, max", ("max_clock_tree_path",), ("cell_rise",),
               ("minimum period", ("minimum_period",), ("rise_constraint",), max)]
 
 
-def timing_table(views, top, load_ff, def_signals):
+def timing_table(views, top, load_ff, def_signals, notes):
     corners = []
     transitions = set()
     per_corner = []
@@ -817,7 +817,7 @@ def timing_table(views, top, load_ff, def_signals):
                         values.append(pick(found))
                     cells.append(ps(pick(values)))
                 rows.append([label_of(base, timed), direction, clock or base, arc_label, *cells,
-                             NOTES.get(base, "")])
+                             notes.get(base, "")])
                 for name in timed:
                     made[name].add(arc_label)
         if is_clock:
@@ -850,6 +850,8 @@ def main():
     parser.add_argument("--top", default="cdcs")
     parser.add_argument("--load", type=float, default=5.0, help="output load of the constraints in fF")
     parser.add_argument("--out", required=True, help="folder for the generated files")
+    parser.add_argument("--period-ps", type=float, default=709.0,
+                        help="clk_dsp period of the constraints in ps (default: release 1.0's)")
     options = parser.parse_args()
     if not options.run.strip():
         print("FAIL name the run that made the inputs (RUN=...)")
@@ -867,7 +869,8 @@ def main():
             raise TableError(f"{options.def_path}: {len(unplaced)} ports are in no table: {', '.join(unplaced[:8])}")
         signals = {name: pin["direction"] for name, pin in design["pins"].items() if name in signals_done}
         abstract = abstract_table(options.lef, options.top, design)
-        timing, point = timing_table(options.views, options.top, options.load, signals)
+        timing, point = timing_table(options.views, options.top, options.load, signals,
+                                     port_notes(options.period_ps))
         chains = chain_table(options.chains, design["pins"])
     except TableError as error:
         print(f"FAIL {error}")

@@ -130,6 +130,41 @@ dict for {unit entry} $units {
 }
 puts $out ""
 
+# The same margin by path class: register to register, macro read (from a
+# macro's clock pin), macro write (into a macro's pins), and the ports.
+set macro_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_cells [get_cells [$inst getName]] }
+}
+set reg_cells {}
+foreach cell [all_registers -cells] {
+    if {[lsearch -exact $macro_cells $cell] < 0} { lappend reg_cells $cell }
+}
+set classes [list \
+    reg_to_reg  [list -from $reg_cells -to $reg_cells] \
+    macro_read  [list -from $macro_cells] \
+    macro_write [list -to $macro_cells] \
+    port_in     [list -from [all_inputs]] \
+    port_out    [list -to [all_outputs]]]
+puts $out [format "Setup endpoints under %.1f ps, by path class" $margin]
+puts $out [format "%-12s %7s %10s %9s %5s  %s" class count tns wns depth "worst endpoint <- startpoint"]
+foreach {class filter} $classes {
+    set worst [find_timing_paths -path_delay max {*}$filter -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $worst]} {
+        puts $out [format "%-12s %7s %10s %9s %5s  %s" $class - - - - "no timed path"]
+        continue
+    }
+    set near [find_timing_paths -path_delay max {*}$filter -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin]
+    set total 0.0
+    foreach end $near { set total [expr {$total + min(0.0, [slack_ps $end])}] }
+    set worst [lindex [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $worst] 0]
+    set pins [data_pins [$worst path]]
+    puts $out [format "%-12s %7d %10.1f %9.1f %5d  %s <- %s" $class [llength $near] $total [slack_ps $worst] \
+        [path_depth $pins] [pin_name [lindex $pins 0]] [pin_name [lindex $pins end]]]
+}
+puts $out ""
+
 puts $out "Worst path, setup"
 close $out
 report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report_dir/${stage}_$mode.rpt

@@ -111,3 +111,12 @@ set improve_effort      2
 
 # Clock wires are priced as M5, not at the platform's 51 ohm per um.
 set clock_rc_layer      M5
+
+# ------------------------------------------------------------------------------
+# Block setup
+# ------------------------------------------------------------------------------
+# CDCS_BLOCK_SETUP names a speed grade's own settings, read last so that they
+# take the place of the values above. Without it the block is release 1.0's.
+if {[info exists ::env(CDCS_BLOCK_SETUP)] && $::env(CDCS_BLOCK_SETUP) ne ""} {
+    source $::env(CDCS_BLOCK_SETUP)
+}
