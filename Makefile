@@ -16,6 +16,15 @@ RTL      := rtl/cdcs_pkg.sv $(filter-out rtl/cdcs_pkg.sv,$(sort $(wildcard rtl/*
 SETTINGS := flow/settings.tcl flow/setup.tcl flow/load.tcl
 SDC      := constraints/cdcs_func.sdc constraints/cdcs_shift.sdc
 
+# BLOCK names a speed grade's folder, whose block.mk gives its own period and
+# settings; without it every stage builds release 1.0's block.
+BLOCK       ?=
+BLOCK_FILES :=
+ifneq ($(BLOCK),)
+include $(BLOCK)/block.mk
+endif
+SETTINGS += $(BLOCK_FILES)
+
 .PHONY: picture-routed all synth floorplan scan place stitch detail report ir-drop early \
         check-floorplan check-floorplan-fails picture sizing clean FORCE
 
@@ -33,7 +42,7 @@ $(STAMPS)/%.md5: FORCE
 	@{ md5sum $(INPUTS_$*); echo "$(VALUES_$*)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-INPUTS_synth     = $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk
+INPUTS_synth     = $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES)
 VALUES_synth     = LANES=$(LANES) THREADS=$(THREADS)
 INPUTS_floorplan = $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(SETTINGS)
 INPUTS_scan      = $(BUILD)/1_floorplan.odb flow/scan_swap.tcl $(SETTINGS)
@@ -415,7 +424,7 @@ integration-tables-fails: views
 
 ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
-    rounding-ci
+    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci
 
 model-test:
 	python3 -m pytest -q model
@@ -426,8 +435,9 @@ function:
 # The prerequisites first, then the layout, the whole sign-off run and the
 # project's own checks. Every check runs, one after another, even after one
 # has failed, and the summary names each one that failed; the exit status is
-# non-zero when the run or any check failed. Revision 1.1 follows in the
-# same way (make -k lets each of its checks run).
+# non-zero when the run or any check failed. Revision 1.1 and the grade
+# follow in the same way (make -k lets each of their checks run), with the
+# checksums of the two earlier layouts between them.
 SIGNOFF_CHECKS := check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim \
                   routed-equivalence views handoff
 
@@ -445,6 +455,8 @@ endef
 signoff: prerequisites
 	@$(MAKE) --no-print-directory signoff-release-1-0; status=$$?; \
 	$(MAKE) --no-print-directory -k rounding-signoff || status=1; \
+	$(MAKE) --no-print-directory -k layout-checksums handoff-manifests || status=1; \
+	$(MAKE) --no-print-directory -k g150-signoff || status=1; \
 	exit $$status
 
 signoff-release-1-0: finish
@@ -685,3 +697,59 @@ mutant-proofs-fails: $(MUTANT_INPUTS_word_bound_bad)
 # Revision 1.1
 # ------------------------------------------------------------------------------
 include eco/rounding.mk
+
+# ------------------------------------------------------------------------------
+# Layouts of the earlier releases
+# ------------------------------------------------------------------------------
+# Release 1.0's routed DEF and revision 1.1's ECO DEF must stay byte for byte
+# those of sign-off 06 and revision sign-off 03 (runs/layout_checksums.md5).
+# A DEF with one coordinate changed must fail the comparison.
+.PHONY: layout-checksums layout-checksums-fails
+layout-checksums: $(ROUTE)/final.gds $(REV_ECO)/final.gds
+	@md5sum -c runs/layout_checksums.md5
+
+layout-checksums-fails: $(ROUTE)/final.gds
+	@mkdir -p build/checksums_bad
+	@sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\) /s//DIEAREA ( 0 0 ) ( 1\1 /' $(ROUTE)/final.def > build/checksums_bad/final.def
+	@sed 's|  build/route/final.def$$|  build/checksums_bad/final.def|' runs/layout_checksums.md5 | grep checksums_bad \
+	    > build/checksums_bad/list.md5
+	@if md5sum -c build/checksums_bad/list.md5 > build/checksums_bad/check.log 2>&1; then \
+	    echo "layout-checksums passed a DEF with a changed die"; exit 1; \
+	fi; \
+	echo "layout-checksums rejects a DEF with a changed die:"; grep FAILED build/checksums_bad/check.log
+
+# The hand-off sets of both must hold the files of the recorded manifests,
+# byte for byte (runs/handoff_1_0.manifest and runs/handoff_1_1.manifest,
+# written by flow/manifest.py in a rebuild of v1.1). A manifest with one
+# file's checksum changed must fail the comparison.
+.PHONY: handoff-manifests handoff-manifests-fails
+handoff-manifests:
+	@status=0; \
+	python3 flow/compare_manifests.py runs/handoff_1_0.manifest $(HANDOFF)/MANIFEST "release 1.0" || status=1; \
+	python3 flow/compare_manifests.py runs/handoff_1_1.manifest $(REV_HANDOFF)/MANIFEST "revision 1.1" || status=1; \
+	exit $$status
+
+handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
+	@mkdir -p build/manifests_bad
+	@sed '/^lef\/cdcs.lef /s/  [0-9a-f]*$$/  0000000000000000000000000000000000000000000000000000000000000000/' \
+	    runs/handoff_1_0.manifest > build/manifests_bad/MANIFEST
+	@if python3 flow/compare_manifests.py runs/handoff_1_0.manifest build/manifests_bad/MANIFEST \
+	        > build/manifests_bad/check.log 2>&1; then \
+	    echo "compare_manifests passed a manifest with a changed checksum"; exit 1; \
+	fi; \
+	echo "compare_manifests rejects a manifest with a changed checksum:"; grep "^FAIL" build/manifests_bad/check.log
+	@mkdir -p build/manifests_bad/moved/gds
+	@python3 tests/damage_gds.py $(HANDOFF)/gds/cdcs.gds build/manifests_bad/moved/gds/cdcs.gds
+	@python3 flow/manifest.py build/manifests_bad/moved bad > /dev/null
+	@if python3 flow/compare_manifests.py runs/handoff_1_0.manifest build/manifests_bad/moved/MANIFEST \
+	        > build/manifests_bad/moved.log 2>&1; then \
+	    echo "compare_manifests passed a GDS with a moved coordinate"; exit 1; \
+	fi; \
+	grep -q "^FAIL gds/cdcs.gds: dateless" build/manifests_bad/moved.log || \
+	    { echo "compare_manifests did not find the moved coordinate:"; cat build/manifests_bad/moved.log; exit 1; }; \
+	echo "compare_manifests rejects a GDS with a moved coordinate:"; grep "^FAIL gds" build/manifests_bad/moved.log
+
+# ------------------------------------------------------------------------------
+# The 1.50 GHz grade
+# ------------------------------------------------------------------------------
+include grade/g150/grade.mk
