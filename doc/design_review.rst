@@ -21,7 +21,9 @@ design was changed for it. The others had been settled in the specification
 before the RTL was written. DR-24 comes from a reading of the plan of
 revision 1.1. Its faults were settled in the ECO's scripts before the ECO
 ran, and of them only the moved clock wire was also seen, on a first trial
-that repaired after routing.
+that repaired after routing. DR-25 comes from a reading of the plan of the
+1.50 GHz grade (release 1.2), with two faults found while it was carried
+out.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +330,42 @@ that repaired after routing.
        differs at hrdata[8] and hrdata[9]); CI on a clean clone (README);
        revision sign-off 01's frozen check (7 of 7), repeated from a clean
        clone by revision sign-off 03 with the same figures
+   * - DR-25
+     - The 1.50 GHz grade (clk_dsp at 667 ps) of revision 1.1, laid out anew
+       in the same outline. A reading of the plan found five faults: a
+       locked bench with no way to answer a survivor at a release, and
+       latencies that the bench fixes; revision 1.1's rebuild left
+       unguarded, and grade files that release 1.0's rules or revision
+       1.1's copy would read; a drop-in check that compares signal pins
+       only, not the supply grid that the top connects to; no way to finish
+       if 667 ps is missed after three attempts; and a flow that solves the
+       die from the netlist, against a frozen outline. Carrying the plan out
+       found two more: the constraints held 709 ps in the reset and crossing
+       bounds as well as in the clock, and repair could hang a functional
+       load on a scan_out driver, which the views cannot cut.
+     - medium
+     - The grade's RTL is revision 1.1's, unchanged, because the trial left
+       no endpoint failing; its bench is revision 1.1's, and a survivor
+       would be answered by a patch of the grade's own that only adds runs,
+       checks or assertions. The grade lives in ``grade/g150/`` and its copy
+       of revision 1.1's copy; nothing under ``rtl/`` changed, and release
+       1.0's and revision 1.1's routed DEFs are compared with their recorded
+       checksums, and both hand-off sets with their recorded manifests. The
+       frozen check of the grade keeps M8, V8 and M9, and its feed points
+       are compared with revision 1.1's. Misses after three attempts would
+       be listed in signoff/pending with their best figures. The floorplan
+       takes a frozen die from the block setup, with a cell-area budget.
+       The constraints take the period from the grade's setup in all four
+       places, and the clock tree stage gives each scan_out port a buffer of
+       its own where repair shared it.
+     - grade sign-off 01's mutants check (the survivors of revision 1.1,
+       no new one) and bench; make layout-checksums and make
+       handoff-manifests in make signoff (layout-checksums-fails and
+       handoff-manifests-fails in CI); grade sign-off 01's frozen check
+       (ports, pins, pin order, outline, M8, V8, M9: 0 changes) and make
+       g150-sources; grade sign-off 01 met 667 ps at the first attempt, so
+       the item 7 route was not taken; the floorplan log of the grade
+       ("die solved from the cells ... frozen die") and sign-off's outline
+       goal; grade sign-off 01's sdc and slack checks at 667 ps and the
+       grade's views (make g150-checks), which failed on scan_out[1] before
+       the buffer (grade route 01)

@@ -505,3 +505,13 @@ The AHB-Lite figures moved because the version field changes the hrdata
 read mux. The coef_* output delays are equal in both views, and only the
 register that the view refers the hold to changed, which moves the figure by
 4.5 ps. The tables of ``doc/integration_tables.rst`` are release 1.0's.
+
+11. The 1.50 GHz Grade
+======================
+
+The 1.50 GHz grade (release 1.2, clk_dsp at 667 ps) has a datasheet of its
+own, *Deodar-CDCS Integration Datasheet, 1.50 GHz Grade*, with tables
+generated from its own layout. Its ports, pin shapes, pin order, outline,
+keep-out and supply grid on M8 and M9 are revision 1.1's, so the placement,
+pin and supply sections of this datasheet hold for it; its clock arrivals,
+drop, power and timing views are its own.

@@ -112,3 +112,58 @@ Hold buffers carry the instance names hold<N>, so ``make hold-area``
 132.5 um2, 0.82% of 16,151.7 um2 of standard cells (fill, taps and macros
 excluded), against the budget of 7%. The plan had budgeted one buffer for
 each macro input, about 1.6%.
+
+4. The 1.50 GHz Grade
+=====================
+
+The grade (clk_dsp at 667 ps) keeps both scheduled offsets of section 1.1,
+derived again at its period in *Deodar-CDCS Specification*, section 12.4:
+the macros early by -60 +- 15 ps at SS and -35 +- 15 ps at FF for the
+macro inputs' hold at FF, which the write side (+291.3 ps at SS with ideal
+clocks in the grade trial) can afford, and the port registers at the mean.
+No register gets an offset of its own. The tree is built as in section 1.2
+from the grade's placement, with 15 buffers behind the hclk mux. The values
+below were measured by ``make skew-report`` in the grade's copy on grade
+route 02, the layout of grade sign-off 01.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+   * - clk_dsp mean register arrival
+     - 322.1 ps
+     - 220.7 ps
+     -
+   * - clk_dsp insertion delay (latest register)
+     - 337.9 ps
+     - 234.1 ps
+     - 380 ps
+   * - clk_dsp skew among registers
+     - 24.1 ps
+     - 25.1 ps
+     - 60 ps
+   * - Macro offsets, 24 macros
+     - -52.2 to -48.3 ps
+     - -41.3 to -36.3 ps
+     - -60 +- 15 (SS), -35 +- 15 (FF)
+   * - clk_dsp port registers, worst of 518
+     - -5.1 ps
+     - -9.8 ps
+     - 0 +- 15
+   * - hclk port registers, worst of 166
+     - -2.2 ps
+     - -2.0 ps
+     - 0 +- 15
+   * - hclk skew
+     - 2.9 ps
+     - 3.0 ps
+     -
+
+Every offset is within its tolerance: the branch is 8 to 12 ps late at SS
+and 1 to 6 ps early at FF. Hold at FF was closed with these offsets: 2,468
+hold buffers with 196.7 um2, 1.21% of 16,261.3 um2 of standard cells, against
+the budget of 7%, and sign-off's hold slack at FF is +5.1 ps.

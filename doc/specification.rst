@@ -1254,3 +1254,124 @@ strap at a 20 um pitch, standing for the parent's straps above, and the parent
 must connect to every M9 strap at those points. The 3% is the block's own
 share, and the parent's drop down to the M9 straps adds to it. The measured
 drop is reported in the README and the runs records.
+
+12. The 1.50 GHz Grade
+======================
+
+12.1 Scope
+----------
+
+The 1.50 GHz grade (release 1.2) is revision 1.1's function for the DSP's
+next speed bin, whose core PLL runs at 1.50 GHz: clk_dsp at 667 ps at SS
+(0.63 V, 100 C). Every other target of sections 1 to 11 holds unchanged:
+hclk and clk_scan, the uncertainties, derates, port delays in ps, drivers
+and loads, the cell ceiling, the static drop, the layers, the macros' power,
+the update time, the fade step, the outline and revision 1.1's accuracy
+bounds (sections 4.6, 4.8 and 4.10). The grade is laid out anew in the same
+outline, with the same pins, pin order and supply grid, so that the DSP top
+swaps it in for revision 1.1.
+
+12.2 RTL and latencies
+----------------------
+
+The grade's RTL is revision 1.1's, unchanged. Revision 1.1's RTL, synthesized
+and placed at 667 ps with the grade's constraints, left no endpoint failing
+and none under 13.5 ps at SS before the clock tree, in any class of path
+(the grade trial in the runs records). No unit is restructured and no stage
+added, so every latency in cycles is revision 1.1's: an update takes 11,572
+cycles at four lanes from START to the first beat (7.72 us at 667 ps), a
+fade step 128 cycles, a cross-fade word six cycles from bank address to the
+east edge, and the link, strobe, register map, ID and every cycle timing of
+*Deodar-CDCS Interface* are revision 1.1's.
+
+12.3 Budgets at 667 ps
+----------------------
+
+The recursion loop of section 3.3 and the bank read of section 3.4 at the
+grade's period are listed below. Both are estimates in the same sense as
+there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - Loop, ps
+     - Bank read, ps
+   * - clk_dsp period
+     - 667
+     - 667
+   * - Macro clock early (section 12.4)
+     -
+     - +60
+   * - Setup uncertainty
+     - -21
+     - -21
+   * - Clock-to-Q, derated
+     - about -95
+     -
+   * - Macro access, 218 ps with the 10% macro derate
+     -
+     - -240
+   * - Setup of the capturing flop
+     - -22
+     - -22
+   * - Left
+     - 529, about 504 after the 5% derate
+     - 444, for the wire and the role select
+
+The rst_dsp_n bound and the crossing bounds of section 6 are one clk_dsp
+period, 667 ps. The minimum reset of section 7.2 stays 12 ns: a window of
+12 ns holds at least floor(12 / 0.667) = 17 clk_dsp edges and 4 hclk edges.
+
+12.4 Skew plan
+--------------
+
+The grade keeps the offsets of section 10.2, derived again at 667 ps from
+the grade trial, whose clocks are ideal:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 12 10 36
+
+   * - Offset
+     - Sinks
+     - SS
+     - FF
+     - Tolerance
+     - Reason at 667 ps
+   * - Macro early
+     - clock pins of all 24 macros
+     - -60 ps
+     - -35 ps
+     - +/-15 ps
+     - The macro inputs' 50 ps hold at FF is still the reason: without the
+       offset every macro input would need a hold buffer (section 10.3).
+       The write side can give 60 ps: its worst path had +291.3 ps at SS
+       with ideal clocks. The read side gains 60 ps on +199.7 ps.
+   * - None
+     - port registers of coef_*, eq_block_start and AHB-Lite
+     - 0 ps
+     - 0 ps
+     - +/-15 ps
+     - The port budgets count from the mean arrival, and the delays in ps
+       are the 1.41 GHz block's. coef_ready, the tightest port path
+       (+41.2 ps at SS with ideal clocks), has no room for an offset.
+
+No register gets an offset of its own: the worst register-to-register path
+had +13.5 ps before the tree, and useful skew would take it from the
+neighbouring stage of the same pipeline. Insertion stays at most 380 ps, skew
+at most 60 ps apart from the offsets above, and each offset within 15 ps of
+its plan at SS and FF.
+
+12.5 Floorplan and cells
+------------------------
+
+The die, core, keep-out, macro places, pins, pin order and the supply grid
+on M8 and M9 with its feed points are those of sections 9 and 11. The
+floorplan takes the frozen die instead of solving it from the netlist, and
+the grade's cells after scan must stay within 15,930 um2 at the floorplan,
+3% over revision 1.1's 15,466.9 um2. Revision 1.1 routed at 16,161.5 um2 of
+cells with 87 gcell edges over the router's reserve, none short of tracks,
+at the corners of the work-buffer channels, and the grade's extra cells land
+in the same channels. SLVT cells stay at most 25% of the cells.

@@ -14,6 +14,23 @@ cdcs,setup_slack_ns,0.029983
 cdcs,synth_cells,97952
 cdcs,timed_endpoints,79820
 cdcs,wire_length_um,603741
+cdcs-g150,bench_bin0_error_lsb,0.000192
+cdcs-g150,bench_coef_error_lsb,1.40263
+cdcs-g150,bench_fade_step_cycles,128
+cdcs-g150,bench_update_cycles,11572
+cdcs-g150,cell_area_um2,16261.3
+cdcs-g150,core_area_um2,53610.1
+cdcs-g150,die_area_um2,55647.1
+cdcs-g150,excepted_endpoints,192
+cdcs-g150,exceptions,12
+cdcs-g150,hold_slack_ns,0.005124
+cdcs-g150,max_delays_ns,0.667
+cdcs-g150,period_ns,0.667
+cdcs-g150,power_mw,277.957
+cdcs-g150,setup_slack_ns,0.020888
+cdcs-g150,synth_cells,98311
+cdcs-g150,timed_endpoints,79820
+cdcs-g150,wire_length_um,609431
 cdcs-rounding,bench_bin0_error_lsb,0.000192
 cdcs-rounding,bench_coef_error_lsb,1.40263
 cdcs-rounding,bench_fade_step_cycles,128

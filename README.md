@@ -15,6 +15,11 @@ The routed layout of release 1.0 (sign-off 05): work buffers A and B in the
 west and centre, the bank columns Y and X at the east edge, the PLL keep-out
 in the north-west corner.
 
+Three releases stand in this repository, each rebuilt and signed off by
+`make signoff`: 1.0 (tag `v1.0`), revision 1.1 with the butterflies'
+pre-shifts rounded half to even as a functional ECO (tag `v1.1`), and 1.2,
+the 1.50 GHz grade of revision 1.1 with clk_dsp at 667 ps (tag `v1.2`).
+
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its figures come from sign-off 05
@@ -77,10 +82,90 @@ checks, proofs, views and hand-off sets of both layouts passed (exit 0,
 SIGNOFF PASS with 30 checks passed and nothing unrun, and release run 03 of
 release 1.0 in SIGNOFF PASS with 29 (`runs/signoff_06.rst`).
 
+## Release 1.2: the 1.50 GHz grade
+
+Release 1.2 is the 1.50 GHz grade of revision 1.1 for the DSP's next speed
+bin: revision 1.1's function with clk_dsp at 667 ps at SS (0.63 V, 100 C),
+every other target of the 1.41 GHz block unchanged, laid out anew in the
+same outline with the same pins, pin order and supply grid, so that the DSP
+top swaps it in for revision 1.1 (specification, section 12). Its limits are
+the locked `signoff/cdcs_g150.limits.toml`, and its sign-off configuration
+is `signoff/cdcs_g150.toml` (name cdcs-g150). The grade lives in
+`grade/g150/`: `make g150-copy` copies revision 1.1's patched copy into
+`build/g150/src`, applies the grade's patches from `grade/g150/patches/`
+(there are none), and the copy's own flow runs with `BLOCK=grade/g150`,
+whose block setup gives the period (`block.mk`) and the grade's settings
+(`settings.tcl`): the frozen die, a cell-area budget, and a buffer of its
+own for each shared scan_out driver. The shared flow took four parameters
+whose defaults keep release 1.0's behaviour: the period in the constraints,
+the frozen die in the floorplan, the block setup in the settings, and the
+scan_out buffer in the clock tree stage. Release 1.0's routed DEF still
+rebuilds byte for byte (MD5 b1dc947c37a4fd25c524b7a75a28f471, sign-off 06's)
+and revision 1.1's ECO DEF too (MD5 7b349b80437b36f60f2c093b06ad959a,
+revision sign-off 03's); `make layout-checksums` compares both in
+`make signoff`, and `make handoff-manifests` compares both hand-off sets
+file by file with manifests recorded from a rebuild of v1.1
+(`runs/handoff_1_0.manifest`, `runs/handoff_1_1.manifest`; the GDS files by
+their content without the dates that each write stamps).
+
+![Routed layout of the 1.50 GHz grade](doc/images/routed_1_2.png)
+
+RTL changes: none. Revision 1.1's RTL, synthesized and placed at 667 ps
+with the grade's constraints (the grade trial, `runs/g150_trial.rst`), left
+no endpoint failing: +13.5 ps at SS before the clock tree, within the 5%
+of the period that the plan asks for, in every class of path (register to
+register +13.5 ps, macro read +199.7 ps, macro write +291.3 ps, port input
++41.2 ps at coef_ready, port output +81.5 ps). The plan's RTL changes are
+for timing only and each needed a reason in that table, so none was made,
+and the first attempt met 667 ps (`runs/g150_route.rst`). Latencies, link,
+strobe, register map, ID and every cycle timing are revision 1.1's.
+
+The figures below come from grade sign-off 01 and the project's checks on
+grade route 02 (`runs/g150_route.rst`), against revision 1.1's from
+revision sign-off 03.
+
+| Figure | 1.1 (709 ps) | 1.2 grade (667 ps) | Run |
+|---|---|---|---|
+| Setup func SS / TT / FF | +33.2 / +135.8 / +178.4 ps | +20.9 / +109.1 / +147.7 ps | grade sign-off 01 |
+| Hold func SS / TT / FF | +19.5 / +12.1 / +6.1 ps | +21.6 / +13.0 / +5.1 ps | grade sign-off 01 |
+| Setup shift SS | +5,407.1 ps | +5,481.1 ps | grade sign-off 01 |
+| Worst path at SS | | coef_ready to u_crossfade.coef_data[377] | grade sign-off 01 |
+| Synthesized cells | 98,023 | 98,311 | grade sign-off 01 |
+| Cell area, cells after scan at the floorplan | 16,161.5 um2, 15,466.9 um2 | 16,261.3 um2, 15,491.5 um2 (budget 15,930) | grade sign-off 01, grade route 02 |
+| Utilization (sign-off, routed) | 62.3% (1.0) | 62.55% | grade sign-off 01 |
+| SLVT share of cells (limit 25%) | 11.18% | 14.00% | `make g150-checks` |
+| Hold buffers (limit 7%) | 0.82% | 1.21% | `make g150-checks` |
+| Power on the workload, TT | 269.2 mW | 278.0 mW | grade sign-off 01 |
+| Static drop VDD / VSS (limit 3%) | 1.69% / 1.55% | 1.60% / 1.51% | grade sign-off 01 |
+| clk_dsp insertion SS / FF (limit 380 ps) | 319.5 / 225.0 ps | 337.9 / 234.1 ps | `make g150-checks` |
+| clk_dsp skew SS / FF (limit 60 ps) | 26.9 / 26.5 ps | 24.1 / 25.1 ps | `make g150-checks` |
+| Macro offsets SS / FF (plan -60 / -35 +- 15 ps) | -57.4 to -53.8 / -48.4 to -44.0 ps | -52.2 to -48.3 / -41.3 to -36.3 ps | `make g150-checks` |
+| Global-route edges over reserve | 87, none short | 97, none short | grade route 02 |
+| Frozen against 1.1: ports, pins, pin order, outline, M8, V8, M9 | | 0 changes each | grade sign-off 01 |
+| Update time, fade step | 11,572 / 128 cycles | 11,572 / 128 cycles | grade sign-off 01 goals |
+| Bench, any part / bin 0 | 1.40 / 0.048 LSB | 1.40 / 0.048 LSB | grade sign-off 01 goals |
+| Mutants, all / control | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | grade sign-off 01 |
+
+Grade sign-off 01 passed 29 checks and failed record, for want of a row for
+cdcs-g150 in `runs/signoff.csv`; grade sign-off 01r, on the same build with
+`--record`, wrote the rows. The project's checks on the grade's layout
+passed: floorplan and keep-out, skew plan, hold area, SLVT share,
+four-state reset, gated-clock rule, reset alignment, scan shift through all
+16 chains on the routed database, the routed netlist proved equal to the
+grade's RTL, the feed points equal to revision 1.1's, the views and the
+hand-off set (22 files). The grade's datasheet is
+`doc/integration_g150.rst`, with tables generated from its layout
+(`doc/g150/integration_tables.rst`), and its skew plan is in
+`doc/skew_plan.rst`, section 4. The mutant survivors are revision 1.1's
+(see "Open"); no new one needed a patch of the grade's bench, so the grade
+has none. The DSP top must balance its clock tree again for the grade: its
+port-budget mean arrival of clk_dsp is 14.6 ps later at SS and 6.5 ps later
+at FF than revision 1.1's (datasheet, section 5).
+
 ## Status
 
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
-1.1"). Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+1.1"), and its 1.50 GHz grade as 1.2 (see "Release 1.2"). Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
@@ -245,8 +330,17 @@ resets and scan.
 * hresetn must assert and release synchronously to hclk (interface,
   section 2). A system that asserts it asynchronously, as AMBA allows, must
   synchronize it first.
-* No limit of the specification is misstated in the locked limits, and
-  `signoff/pending` is empty.
+* Release 1.2 (the 1.50 GHz grade): the worst path at SS is the coef_ready
+  input into the cross-fade's output registers, with 20.9 ps left against
+  the 320 ps input delay; a top whose coef_ready arrives later than the
+  budget fails first there. The grade's datasheet repeats no section of the
+  block's datasheet that holds as written, and its tables are generated, but
+  its clock, drop and power figures were typed from grade sign-off 01 and
+  the skew report. The grade's hand-off manifest names the main tree's
+  commit, as revision 1.1's does. The grade carries the mutant survivors of
+  revision 1.1, answered as above, and no bench patch of its own.
+* No limit of the specification is misstated in the locked limits, the
+  grade's included, and `signoff/pending` is empty.
 
 ## Use
 
@@ -277,8 +371,8 @@ ImageMagick (`convert`) as well.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci` |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run, the project's own checks and the hand-off set of release 1.0, then `make rounding-signoff` |
+| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, and `g150-ci` |
+| `make signoff` | The prerequisites, then everything from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off set of release 1.0, then `make rounding-signoff`, `make layout-checksums handoff-manifests` and `make g150-signoff` |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
@@ -297,6 +391,12 @@ ImageMagick (`convert`) as well.
 | `make rounding-compare` | Cells added, removed, resized and moved, nets rerouted, and the clock nets' wiring against release 1.0's (fails if a clock wire moved) |
 | `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
+| `make layout-checksums` | Release 1.0's routed DEF and revision 1.1's ECO DEF against their recorded MD5 sums (`layout-checksums-fails` sees a DEF with a changed die rejected) |
+| `make handoff-manifests` | Both hand-off sets against the manifests recorded from a rebuild of v1.1, the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected) |
+| `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
+| `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
+| `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
+| `make g150-integration-tables RUN=NAME`, `make g150-picture` | The grade's datasheet tables (`doc/g150/integration_tables.rst`) and its layout picture |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
@@ -308,5 +408,6 @@ running beside it.
 
 The documents are `doc/specification.rst` (the specification),
 `doc/interface.rst` (ports, registers and protocols), `doc/integration.rst`
-(the datasheet for the DSP top), `doc/skew_plan.rst` (scheduled clock
+(the datasheet for the DSP top), `doc/integration_g150.rst` (the 1.50 GHz
+grade's datasheet), `doc/skew_plan.rst` (scheduled clock
 offsets and their achieved values) and `doc/design_review.rst`.
