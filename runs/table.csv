@@ -24,3 +24,7 @@ g150_trial,grade copy of 40af57f (revision 1.1's RTL unchanged),4,placed at 667 
 g150_route_01,grade copy of the working tree before 40af57f,4,routed at 667 ps (sign-off slack and electrical),25.9,0.0,5480.5,4.6,0 (62 edges over reserve),0,,,g150_route.rst
 g150_signoff_01,grade copy of the working tree before 40af57f (route 02),4,signed off at 667 ps but record,20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,g150_route.rst
 g150_signoff_01r,grade copy of the working tree before 40af57f (route 02),4,signed off at 667 ps (--record),20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,g150_route.rst
+signoff_07,9b1337b,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_07.rst
+rounding_signoff_04,9b1337b with eco/rounding patches,4,signed off,33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,signoff_07.rst
+g150_signoff_02,grade copy of 9b1337b,4,signed off at 667 ps,20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,signoff_07.rst
+g150_release_01,grade copy of 9b1337b,4,released at 667 ps (release bars),20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,signoff_07.rst

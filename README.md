@@ -120,9 +120,14 @@ for timing only and each needed a reason in that table, so none was made,
 and the first attempt met 667 ps (`runs/g150_route.rst`). Latencies, link,
 strobe, register map, ID and every cycle timing are revision 1.1's.
 
-The figures below come from grade sign-off 01 and the project's checks on
-grade route 02 (`runs/g150_route.rst`), against revision 1.1's from
-revision sign-off 03.
+Release 1.2 is the commit tagged `v1.2`, which differs from commit 9b1337b
+only in the README and the run records. The figures below come from grade
+sign-off 01 and the project's checks on grade route 02 (`runs/g150_route.rst`),
+against revision 1.1's from revision sign-off 03, and `make signoff
+HANDOFF_RUN=signoff_07` in a fresh clone of commit 9b1337b with an empty build
+folder gave every one of them again (`runs/signoff_07.rst`): its grade
+sign-off 02 rebuilt grade route 02's routed DEF byte for byte (MD5
+5fdf53a412a7bd214c5402a910322535).
 
 | Figure | 1.1 (709 ps) | 1.2 grade (667 ps) | Run |
 |---|---|---|---|
@@ -148,7 +153,19 @@ revision sign-off 03.
 
 Grade sign-off 01 passed 29 checks and failed record, for want of a row for
 cdcs-g150 in `runs/signoff.csv`; grade sign-off 01r, on the same build with
-`--record`, wrote the rows. The project's checks on the grade's layout
+`--record`, wrote the rows. In the fresh clone of 9b1337b, `make signoff`
+ended in SIGNOFF PASS for all three configurations with their records
+compared: sign-off 07 for `signoff/cdcs.toml` (29 passed), revision sign-off
+04 for `signoff/cdcs_rounding.toml` (30 passed) and grade sign-off 02 for
+`signoff/cdcs_g150.toml` (30 passed, frozen and record included), with every
+project check, proof, view and hand-off set of the three layouts, both
+earlier DEFs equal to their checksums and both earlier hand-off sets equal to
+their recorded manifests (exit 0, 77.8 minutes). Its first call in that clone
+ran with CI beside it and lost the sign-off runs of 1.1 and the grade to the
+kernel's out-of-memory killer; it was called again with nothing beside it,
+rebuilding nothing (`runs/signoff_07.rst`). Grade release run 01
+(`signoff run signoff/cdcs_g150.toml --release` on the same build, 24.5
+minutes) ended in SIGNOFF PASS with nothing unrun. The project's checks on the grade's layout
 passed: floorplan and keep-out, skew plan, hold area, SLVT share,
 four-state reset, gated-clock rule, reset alignment, scan shift through all
 16 chains on the routed database, the routed netlist proved equal to the
@@ -339,6 +356,9 @@ resets and scan.
   the skew report. The grade's hand-off manifest names the main tree's
   commit, as revision 1.1's does. The grade carries the mutant survivors of
   revision 1.1, answered as above, and no bench patch of its own.
+* CI was timed at 106.0 minutes with a whole `make signoff` running beside
+  it, not alone; it stays under the 120 minutes that the plan aims for, but
+  its time alone was not measured for this release.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -401,8 +421,12 @@ ImageMagick (`convert`) as well.
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
 `make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
-commit 08790e3 (revision 1.1 included) took 56.2 minutes on this machine at
-the pinned thread counts, with nothing running beside it, and passed. A
+commit 9b1337b (revision 1.1 and the 1.50 GHz grade included) took 106.0
+minutes on this machine at the pinned thread counts and passed, with the
+first call of `make signoff` (sign-off 07) running beside it for its first 73
+minutes, so it was not timed alone; the grade adds its function checks, its
+flow to GDS and its layout and frozen checks. A clean clone of commit 08790e3,
+before the grade, took 56.2 minutes with nothing beside it. A
 clean clone of commit cf8338b took 62.7 minutes with a whole sign-off
 running beside it.
 
