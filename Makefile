@@ -701,53 +701,68 @@ include eco/rounding.mk
 # ------------------------------------------------------------------------------
 # Layouts of the earlier releases
 # ------------------------------------------------------------------------------
-# Release 1.0's routed DEF and revision 1.1's ECO DEF must stay byte for byte
-# those of sign-off 06 and revision sign-off 03 (runs/layout_checksums.md5).
-# A DEF with one coordinate changed must fail the comparison.
+# Release 1.0's routed DEF, revision 1.1's ECO DEF and the grade's routed DEF
+# must stay byte for byte those of sign-off 06, revision sign-off 03 and a
+# rebuild of v1.2 (runs/layout_checksums.md5). Each DEF with one coordinate
+# changed must fail the comparison. grade.mk adds the grade's layout to the
+# prerequisites.
 .PHONY: layout-checksums layout-checksums-fails
 layout-checksums: $(ROUTE)/final.gds $(REV_ECO)/final.gds
 	@md5sum -c runs/layout_checksums.md5
 
-layout-checksums-fails: $(ROUTE)/final.gds
-	@mkdir -p build/checksums_bad
-	@sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\) /s//DIEAREA ( 0 0 ) ( 1\1 /' $(ROUTE)/final.def > build/checksums_bad/final.def
-	@sed 's|  build/route/final.def$$|  build/checksums_bad/final.def|' runs/layout_checksums.md5 | grep checksums_bad \
-	    > build/checksums_bad/list.md5
-	@if md5sum -c build/checksums_bad/list.md5 > build/checksums_bad/check.log 2>&1; then \
-	    echo "layout-checksums passed a DEF with a changed die"; exit 1; \
-	fi; \
-	echo "layout-checksums rejects a DEF with a changed die:"; grep FAILED build/checksums_bad/check.log
+layout-checksums-fails: $(ROUTE)/final.gds $(REV_ECO)/final.gds
+	@rm -rf build/checksums_bad
+	@status=0; n=0; \
+	while read -r sum def; do \
+	    n=$$((n + 1)); mkdir -p build/checksums_bad/$$n; \
+	    sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\) /s//DIEAREA ( 0 0 ) ( 1\1 /' $$def > build/checksums_bad/$$n/final.def; \
+	    echo "$$sum  build/checksums_bad/$$n/final.def" > build/checksums_bad/$$n/list.md5; \
+	    if md5sum -c build/checksums_bad/$$n/list.md5 > build/checksums_bad/$$n/check.log 2>&1; then \
+	        echo "layout-checksums passed $$def with a changed die"; status=1; \
+	    else \
+	        echo "layout-checksums rejects $$def with a changed die:"; grep FAILED build/checksums_bad/$$n/check.log; \
+	    fi; \
+	done < runs/layout_checksums.md5; \
+	test $$n -eq 3 || { echo "layout-checksums-fails: expected 3 recorded DEFs, read $$n"; status=1; }; \
+	exit $$status
 
-# The hand-off sets of both must hold the files of the recorded manifests,
-# byte for byte (runs/handoff_1_0.manifest and runs/handoff_1_1.manifest,
-# written by flow/manifest.py in a rebuild of v1.1). A manifest with one
-# file's checksum changed must fail the comparison.
+# The hand-off sets of all three must hold the files of the recorded
+# manifests, byte for byte (runs/handoff_1_0.manifest and
+# runs/handoff_1_1.manifest, written by flow/manifest.py in a rebuild of
+# v1.1, and runs/handoff_1_2.manifest from a rebuild of v1.2). For each, a
+# manifest with one file's checksum changed and a GDS with one coordinate
+# moved must fail the comparison.
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:
 	@status=0; \
 	python3 flow/compare_manifests.py runs/handoff_1_0.manifest $(HANDOFF)/MANIFEST "release 1.0" || status=1; \
 	python3 flow/compare_manifests.py runs/handoff_1_1.manifest $(REV_HANDOFF)/MANIFEST "revision 1.1" || status=1; \
+	python3 flow/compare_manifests.py runs/handoff_1_2.manifest $(G150_SRC)/build/handoff/MANIFEST "release 1.2" || status=1; \
 	exit $$status
 
-handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
-	@mkdir -p build/manifests_bad
+# $(1) recorded manifest, $(2) that layout's GDS, $(3) folder
+define manifest_fails
+	@mkdir -p $(3)/moved/gds
 	@sed '/^lef\/cdcs.lef /s/  [0-9a-f]*$$/  0000000000000000000000000000000000000000000000000000000000000000/' \
-	    runs/handoff_1_0.manifest > build/manifests_bad/MANIFEST
-	@if python3 flow/compare_manifests.py runs/handoff_1_0.manifest build/manifests_bad/MANIFEST \
-	        > build/manifests_bad/check.log 2>&1; then \
-	    echo "compare_manifests passed a manifest with a changed checksum"; exit 1; \
+	    $(1) > $(3)/MANIFEST
+	@if python3 flow/compare_manifests.py $(1) $(3)/MANIFEST > $(3)/check.log 2>&1; then \
+	    echo "compare_manifests passed $(1) with a changed checksum"; exit 1; \
 	fi; \
-	echo "compare_manifests rejects a manifest with a changed checksum:"; grep "^FAIL" build/manifests_bad/check.log
-	@mkdir -p build/manifests_bad/moved/gds
-	@python3 tests/damage_gds.py $(HANDOFF)/gds/cdcs.gds build/manifests_bad/moved/gds/cdcs.gds
-	@python3 flow/manifest.py build/manifests_bad/moved bad > /dev/null
-	@if python3 flow/compare_manifests.py runs/handoff_1_0.manifest build/manifests_bad/moved/MANIFEST \
-	        > build/manifests_bad/moved.log 2>&1; then \
-	    echo "compare_manifests passed a GDS with a moved coordinate"; exit 1; \
+	echo "compare_manifests rejects $(1) with a changed checksum:"; grep "^FAIL" $(3)/check.log
+	@python3 tests/damage_gds.py $(2) $(3)/moved/gds/cdcs.gds
+	@python3 flow/manifest.py $(3)/moved bad > /dev/null
+	@if python3 flow/compare_manifests.py $(1) $(3)/moved/MANIFEST > $(3)/moved.log 2>&1; then \
+	    echo "compare_manifests passed a GDS of $(1) with a moved coordinate"; exit 1; \
 	fi; \
-	grep -q "^FAIL gds/cdcs.gds: dateless" build/manifests_bad/moved.log || \
-	    { echo "compare_manifests did not find the moved coordinate:"; cat build/manifests_bad/moved.log; exit 1; }; \
-	echo "compare_manifests rejects a GDS with a moved coordinate:"; grep "^FAIL gds" build/manifests_bad/moved.log
+	grep -q "^FAIL gds/cdcs.gds: dateless" $(3)/moved.log || \
+	    { echo "compare_manifests did not find the moved coordinate:"; cat $(3)/moved.log; exit 1; }; \
+	echo "compare_manifests rejects a GDS of $(1) with a moved coordinate:"; grep "^FAIL gds" $(3)/moved.log
+endef
+
+handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
+	@rm -rf build/manifests_bad
+	$(call manifest_fails,runs/handoff_1_0.manifest,$(HANDOFF)/gds/cdcs.gds,build/manifests_bad/1_0)
+	$(call manifest_fails,runs/handoff_1_2.manifest,$(G150_ROUTE)/final.gds,build/manifests_bad/1_2)
 
 # ------------------------------------------------------------------------------
 # The 1.50 GHz grade

@@ -42,6 +42,8 @@ def dateless_sha256(path):
 
 def entries(path):
     found, dateless = {}, {}
+    if not os.path.isfile(path):
+        sys.exit(f"FAIL compare_manifests: {path} is missing")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()

@@ -132,3 +132,10 @@ g150-integration-tables: g150-route
 	    --views $(G150_SRC)/build/views/cdcs_func_ss.lib $(G150_SRC)/build/views/cdcs_func_tt.lib \
 	            $(G150_SRC)/build/views/cdcs_func_ff.lib \
 	    --chains $(G150_FLOW)/scan_chains.txt --out doc/g150
+
+# ------------------------------------------------------------------------------
+# Guards of the released layout
+# ------------------------------------------------------------------------------
+# The checksums and the failing inputs of the earlier layouts read the
+# grade's routed DEF and GDS too (runs/layout_checksums.md5).
+layout-checksums layout-checksums-fails handoff-manifests-fails: g150-route
