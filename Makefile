@@ -424,7 +424,7 @@ integration-tables-fails: views
 
 ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
-    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci
+    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails
 
 model-test:
 	python3 -m pytest -q model
@@ -432,12 +432,7 @@ model-test:
 function:
 	$(SIGNOFF) run signoff/cdcs.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
-# The prerequisites first, then the layout, the whole sign-off run and the
-# project's own checks. Every check runs, one after another, even after one
-# has failed, and the summary names each one that failed; the exit status is
-# non-zero when the run or any check failed. Revision 1.1 and the grade
-# follow in the same way (make -k lets each of their checks run), with the
-# checksums of the two earlier layouts between them.
+# The project's own checks of release 1.0's layout, its views and hand-off set.
 SIGNOFF_CHECKS := check-floorplan layout-checks fourstate gate-rule reset-sync scan-sim \
                   routed-equivalence views handoff
 
@@ -451,16 +446,162 @@ if [ -n "$$failed" ]; then echo "$(1): checks failed:$$failed"; false; \
 else echo "$(1): all $(words $(2)) checks passed"; fi
 endef
 
-.PHONY: signoff signoff-release-1-0
+# ------------------------------------------------------------------------------
+# Sign-off of every release, stages side by side
+# ------------------------------------------------------------------------------
+# make signoff checks the prerequisites, then runs the stages below with
+# SIGNOFF_SLOTS of them at once. Each stage writes its whole output to
+# build/signoff_logs/STAGE.log and its status to STAGE.status, prints one line
+# when it starts and one when it ends, and always lets the others go on; a
+# stage whose inputs failed is not run and counts as failed. The summary at
+# the end prints each stage's status and time, the verdict of each sign-off
+# run and each failed check, and the exit status is non-zero when any stage,
+# run or check failed.
+#
+# Plan: a whole sign-off run held up to 14.9 GB when the memory killer
+# stopped one beside CI (sign-off 07), and its checks fill the cores it is
+# given, so the sign-off runs go one after another (each waits for the one
+# before), at SIGNOFF_JOBS cores. Beside them runs one stage at a time of
+# eight threads at most: a layout flow, an ECO or a configuration's checks.
+# SIGNOFF_JOBS = 7 and the flows' eight threads hold the machine's 15 cores
+# and do not exceed them.
+#
+#   copies     revision 1.1's and the grade's patched copies
+#   flow-1.0   release 1.0 to GDS                          (after nothing)
+#   flow-1.2   the grade to GDS                            (after copies)
+#   eco-1.1    revision 1.1's reference and ECO            (after copies, flow-1.0)
+#   run-1.0    sign-off of signoff/cdcs.toml               (after flow-1.0)
+#   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after eco-1.1, run-1.0)
+#   run-1.2    sign-off of signoff/cdcs_g150.toml          (after flow-1.2, eco-1.1, run-1.1)
+#   checks-1.0 / checks-1.1 / checks-1.2  each configuration's project checks,
+#              views and hand-off set                      (after its layout)
+#   earlier    checksums of the routed DEFs and the hand-off manifests
+#              of 1.0, 1.1 and 1.2                         (after the three checks)
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_JOBS  := 7
+SIGNOFF_LOGS  := build/signoff_logs
+SIGNOFF_RUN    = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
+EARLIER_CHECKS := layout-checksums handoff-manifests
+# In this order make starts whichever stage is free to run, so that the chain
+# of sign-off runs, the longest, starts first.
+SIGNOFF_STAGES := copies flow-1.0 run-1.0 flow-1.2 eco-1.1 run-1.1 run-1.2 \
+                  checks-1.0 checks-1.1 checks-1.2 earlier
+
+# $(1) stage, $(2) stages it needs, $(3) commands. A stage runs only when
+# every stage it needs ended with status 0.
+define stage
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	for need in $(2); do \
+	    read -r name status seconds < $(SIGNOFF_LOGS)/$$need.status 2>/dev/null || status=missing; \
+	    if [ "$$status" != 0 ]; then \
+	        echo "$(1) 1 0 not run: $$need ended with status $$status" > $(SIGNOFF_LOGS)/$(1).status; \
+	        echo "$$(date +%T) $(1): not run, $$need ended with status $$status"; exit 0; \
+	    fi; \
+	done; \
+	echo "$$(date +%T) $(1): start, log in $(SIGNOFF_LOGS)/$(1).log"; \
+	{ $(3); } > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$status $$seconds" > $(SIGNOFF_LOGS)/$(1).status; \
+	echo "$$(date +%T) $(1): end, status $$status after $$seconds s"
+endef
+
+.PHONY: signoff signoff-stages signoff-summary signoff-newest signoff-release-1-0 \
+        $(SIGNOFF_STAGES:%=signoff-stage-%)
+
+# The memory in use is sampled every 5 s (flow/sample_memory.py) and the
+# summary gives the call's wall time and peak.
 signoff: prerequisites
-	@$(MAKE) --no-print-directory signoff-release-1-0; status=$$?; \
-	$(MAKE) --no-print-directory -k rounding-signoff || status=1; \
-	$(MAKE) --no-print-directory -k layout-checksums handoff-manifests || status=1; \
-	$(MAKE) --no-print-directory -k g150-signoff || status=1; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@python3 flow/sample_memory.py $(SIGNOFF_LOGS)/memory.tsv 5 & sampler=$$!; start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_SLOTS) signoff-stages; \
+	kill $$sampler; wait $$sampler; \
+	echo "signoff: $(SIGNOFF_SLOTS) slots, sign-off runs at $(SIGNOFF_JOBS) cores, wall time $$(( $$(date +%s) - start )) s," \
+	    "$$(python3 flow/sample_memory.py --peak $(SIGNOFF_LOGS)/memory.tsv)" > $(SIGNOFF_LOGS)/time.txt
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-stages: $(SIGNOFF_STAGES:%=signoff-stage-%)
+
+signoff-stage-copies:
+	$(call stage,copies,,$(MAKE) --no-print-directory rounding-copy g150-copy)
+
+signoff-stage-flow-1.0:
+	$(call stage,flow-1.0,,$(MAKE) --no-print-directory finish)
+
+signoff-stage-flow-1.2: signoff-stage-copies
+	$(call stage,flow-1.2,copies,$(MAKE) --no-print-directory g150-route)
+
+signoff-stage-eco-1.1: signoff-stage-copies signoff-stage-flow-1.0
+	$(call stage,eco-1.1,copies flow-1.0,$(MAKE) --no-print-directory rounding-compare $(REV_SPLICE)/reference.v)
+
+signoff-stage-run-1.0: signoff-stage-flow-1.0
+	$(call stage,run-1.0,flow-1.0,$(SIGNOFF_RUN) signoff/cdcs.toml --out build/signoff/cdcs)
+
+signoff-stage-run-1.1: signoff-stage-eco-1.1 signoff-stage-run-1.0
+	$(call stage,run-1.1,eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding)
+
+signoff-stage-run-1.2: signoff-stage-flow-1.2 signoff-stage-eco-1.1 signoff-stage-run-1.1
+	$(call stage,run-1.2,flow-1.2 eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150)
+
+signoff-stage-checks-1.0: signoff-stage-flow-1.0
+	$(call stage,checks-1.0,flow-1.0,$(call run_checks,signoff 1.0,$(SIGNOFF_CHECKS)))
+
+signoff-stage-checks-1.1: signoff-stage-eco-1.1
+	$(call stage,checks-1.1,eco-1.1,$(call run_checks,signoff 1.1,$(ROUNDING_SIGNOFF_CHECKS)))
+
+signoff-stage-checks-1.2: signoff-stage-flow-1.2
+	$(call stage,checks-1.2,flow-1.2,$(call run_checks,signoff 1.2,$(G150_SIGNOFF_CHECKS)))
+
+signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2
+	$(call stage,earlier,,$(call run_checks,earlier layouts,$(EARLIER_CHECKS)))
+
+# Each stage's status and time, each run's verdict and each failed check.
+signoff-summary:
+	@status=0; echo "signoff: summary of $(words $(SIGNOFF_STAGES)) stages"; \
+	for stage in $(SIGNOFF_STAGES); do \
+	    if read -r name code seconds rest < $(SIGNOFF_LOGS)/$$stage.status 2>/dev/null; then \
+	        echo "signoff: $$stage status $$code, $$seconds s $$rest"; \
+	    else \
+	        echo "signoff: $$stage has no status"; code=missing; \
+	    fi; \
+	    [ "$$code" = 0 ] || status=1; \
+	    grep -h -E '^SIGNOFF |checks failed:|all [0-9]+ checks passed| FAIL' $(SIGNOFF_LOGS)/$$stage.log 2>/dev/null | \
+	        sed "s/^/signoff:   /"; \
+	done; \
+	cat $(SIGNOFF_LOGS)/time.txt 2>/dev/null || { echo "signoff: no time or memory record"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "signoff: FAIL, see the stages above"; else echo "signoff: every stage passed"; fi; \
 	exit $$status
 
+# The stages must run on after a failed sign-off run and a failed check,
+# name the failed check and end non-zero: here with a sign-off command that
+# always fails and a failing check in release 1.0's list.
+.PHONY: signoff-stages-fails
+signoff-stages-fails:
+	@$(MAKE) --no-print-directory signoff SIGNOFF=false SIGNOFF_LOGS=build/signoff_logs_bad \
+	    SIGNOFF_CHECKS=prerequisites-short ROUNDING_SIGNOFF_CHECKS=prerequisites \
+	    G150_SIGNOFF_CHECKS=prerequisites EARLIER_CHECKS=prerequisites > build/signoff_stages_bad.log 2>&1; status=$$?; \
+	log=build/signoff_stages_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^signoff:   signoff 1.0: checks failed: prerequisites-short$$' $$log && \
+	   grep -q '^signoff: run-1.0 status 1,' $$log && grep -q '^signoff: run-1.2 status 1,' $$log && \
+	   grep -q '^signoff: checks-1.1 status 0,' $$log && grep -q '^signoff: earlier status 0,' $$log && \
+	   grep -q '^signoff: FAIL' $$log; then \
+	    echo "signoff-stages-fails PASS (failed runs and check named, the other stages ran, status $$status)"; \
+	else \
+	    echo "signoff-stages-fails FAIL (status $$status), log in $$log"; exit 1; \
+	fi
+
+# The newest release alone: the grade's whole sign-off and checks, then the
+# earlier layouts and their hand-off sets, built but not signed off, against
+# their checksums and manifests.
+signoff-newest: prerequisites
+	@$(MAKE) --no-print-directory -k g150-signoff; status=$$?; \
+	$(MAKE) --no-print-directory -k handoff rounding-handoff || status=1; \
+	$(MAKE) --no-print-directory -k layout-checksums handoff-manifests || status=1; \
+	exit $$status
+
+# Release 1.0 alone: its whole sign-off run, then its checks.
 signoff-release-1-0: finish
-	@$(SIGNOFF) run signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
+	@$(SIGNOFF_RUN) signoff/cdcs.toml --out build/signoff/cdcs; status=$$?; \
 	$(call run_checks,signoff 1.0,$(SIGNOFF_CHECKS)) || status=1; \
 	exit $$status
 

@@ -113,9 +113,12 @@ rounding-layout: rounding-compare $(REV_SPLICE)/reference.v
 	$(SIGNOFF) run signoff/cdcs_rounding.toml --only layout,frozen --out build/signoff/rounding_layout
 
 # The whole sign-off of the revision, then the project's checks on its layout
+ROUNDING_SIGNOFF_CHECKS := rounding-model-test rounding-reference-equivalence rounding-routed-equivalence \
+                           rounding-checks
+
 rounding-signoff: rounding-compare $(REV_SPLICE)/reference.v
-	@$(SIGNOFF) run signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding; status=$$?; \
-	$(MAKE) rounding-model-test rounding-reference-equivalence rounding-routed-equivalence rounding-checks || status=1; \
+	@$(SIGNOFF_RUN) signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding; status=$$?; \
+	$(MAKE) -k $(ROUNDING_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 rounding-ci: rounding-model-test rounding-bench-fails rounding-function rounding-eco rounding-compare \

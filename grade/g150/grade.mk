@@ -105,11 +105,12 @@ g150-checks: g150-route
 	$(call g150_goals,$(G150_GOALS),SCAN_DB=build/route/7_final.odb HANDOFF_RUN=$(HANDOFF_RUN) \
 	    GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR))
 
+G150_SIGNOFF_CHECKS := g150-sources g150-checks
+
 # The whole sign-off of the grade, then every project check on its layout.
 g150-signoff: g150-route $(REV_ECO)/final.gds
-	@$(SIGNOFF) run signoff/cdcs_g150.toml --out build/signoff/cdcs_g150; status=$$?; \
-	$(MAKE) --no-print-directory g150-sources || status=1; \
-	$(MAKE) --no-print-directory g150-checks || status=1; \
+	@$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150; status=$$?; \
+	$(MAKE) --no-print-directory -k $(G150_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 g150-ci: g150-function g150-route g150-layout

@@ -392,7 +392,9 @@ ImageMagick (`convert`) as well.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, and `g150-ci` |
-| `make signoff` | The prerequisites, then everything from a clean checkout to GDS, the whole sign-off run, the project's own checks and the hand-off set of release 1.0, then `make rounding-signoff`, `make layout-checksums handoff-manifests` and `make g150-signoff` |
+| `make signoff` | The prerequisites, then every release rebuilt from a clean checkout and signed off, in stages two at a time: the flows of 1.0 and the grade, revision 1.1's ECO, the three whole sign-off runs one after another (each at seven cores), each configuration's project checks, views and hand-off set, and the checksums and manifests of all three layouts; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
+| `make signoff-newest` | The newest release alone: `make g150-signoff` (the grade's whole sign-off, feed points, checks, views and hand-off set) and the checksums and manifests of all three layouts. It rebuilds the layouts and hand-off sets of 1.0 and 1.1 for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0` and `make rounding-signoff`, or `make signoff`, run those |
+| `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
@@ -411,8 +413,8 @@ ImageMagick (`convert`) as well.
 | `make rounding-compare` | Cells added, removed, resized and moved, nets rerouted, and the clock nets' wiring against release 1.0's (fails if a clock wire moved) |
 | `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
-| `make layout-checksums` | Release 1.0's routed DEF and revision 1.1's ECO DEF against their recorded MD5 sums (`layout-checksums-fails` sees a DEF with a changed die rejected) |
-| `make handoff-manifests` | Both hand-off sets against the manifests recorded from a rebuild of v1.1, the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected) |
+| `make layout-checksums` | Release 1.0's routed DEF, revision 1.1's ECO DEF and release 1.2's routed DEF against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected) |
+| `make handoff-manifests` | The three hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0 and 1.2) |
 | `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
 | `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
 | `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
