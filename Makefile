@@ -458,34 +458,35 @@ endef
 # run and each failed check, and the exit status is non-zero when any stage,
 # run or check failed.
 #
-# Plan: a whole sign-off run held up to 14.9 GB when the memory killer
-# stopped one beside CI (sign-off 07), and its checks fill the cores it is
-# given, so the sign-off runs go one after another (each waits for the one
-# before), at SIGNOFF_JOBS cores. Beside them runs one stage at a time of
-# eight threads at most: a layout flow, an ECO or a configuration's checks.
-# SIGNOFF_JOBS = 7 and the flows' eight threads hold the machine's 15 cores
-# and do not exceed them.
+# Plan, from the memory in use sampled in a clean call: a whole sign-off run
+# at seven cores took 45 minutes or more and up to about 21 GB, and one at
+# all cores about 25 minutes (sign-off 07); the machine has 15 cores and
+# 47 GB, and two runs side by side, or a run beside CI, risk the memory
+# killer (sign-off 07 lost two runs so). So the stages go in two phases:
+#   1. every flow, ECO and configuration's checks, two at a time (the flows
+#      at their eight threads);
+#   2. the whole sign-off runs one after another, each alone on the machine
+#      at SIGNOFF_JOBS = 15 cores.
+# A run needs only its own layout, but waits for phase 1 to end.
 #
 #   copies     revision 1.1's and the grade's patched copies
 #   flow-1.0   release 1.0 to GDS                          (after nothing)
 #   flow-1.2   the grade to GDS                            (after copies)
 #   eco-1.1    revision 1.1's reference and ECO            (after copies, flow-1.0)
-#   run-1.0    sign-off of signoff/cdcs.toml               (after flow-1.0)
-#   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after eco-1.1, run-1.0)
-#   run-1.2    sign-off of signoff/cdcs_g150.toml          (after flow-1.2, eco-1.1, run-1.1)
 #   checks-1.0 / checks-1.1 / checks-1.2  each configuration's project checks,
 #              views and hand-off set                      (after its layout)
 #   earlier    checksums of the routed DEFs and the hand-off manifests
 #              of 1.0, 1.1 and 1.2                         (after the three checks)
+#   run-1.0    sign-off of signoff/cdcs.toml               (after phase 1)
+#   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after run-1.0)
+#   run-1.2    sign-off of signoff/cdcs_g150.toml          (after run-1.1)
 SIGNOFF_SLOTS ?= 2
-SIGNOFF_JOBS  := 7
+SIGNOFF_JOBS  := 15
 SIGNOFF_LOGS  := build/signoff_logs
 SIGNOFF_RUN    = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 EARLIER_CHECKS := layout-checksums handoff-manifests
-# In this order make starts whichever stage is free to run, so that the chain
-# of sign-off runs, the longest, starts first.
-SIGNOFF_STAGES := copies flow-1.0 run-1.0 flow-1.2 eco-1.1 run-1.1 run-1.2 \
-                  checks-1.0 checks-1.1 checks-1.2 earlier
+SIGNOFF_STAGES := copies flow-1.0 flow-1.2 eco-1.1 checks-1.0 checks-1.1 checks-1.2 earlier \
+                  run-1.0 run-1.1 run-1.2
 
 # $(1) stage, $(2) stages it needs, $(3) commands. A stage runs only when
 # every stage it needs ended with status 0.
@@ -534,13 +535,16 @@ signoff-stage-flow-1.2: signoff-stage-copies
 signoff-stage-eco-1.1: signoff-stage-copies signoff-stage-flow-1.0
 	$(call stage,eco-1.1,copies flow-1.0,$(MAKE) --no-print-directory rounding-compare $(REV_SPLICE)/reference.v)
 
-signoff-stage-run-1.0: signoff-stage-flow-1.0
+SIGNOFF_PHASE1 := signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2 \
+                  signoff-stage-earlier
+
+signoff-stage-run-1.0: signoff-stage-flow-1.0 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.0,flow-1.0,$(SIGNOFF_RUN) signoff/cdcs.toml --out build/signoff/cdcs)
 
-signoff-stage-run-1.1: signoff-stage-eco-1.1 signoff-stage-run-1.0
+signoff-stage-run-1.1: signoff-stage-eco-1.1 signoff-stage-run-1.0 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.1,eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding)
 
-signoff-stage-run-1.2: signoff-stage-flow-1.2 signoff-stage-eco-1.1 signoff-stage-run-1.1
+signoff-stage-run-1.2: signoff-stage-flow-1.2 signoff-stage-eco-1.1 signoff-stage-run-1.1 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.2,flow-1.2 eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150)
 
 signoff-stage-checks-1.0: signoff-stage-flow-1.0

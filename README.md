@@ -392,7 +392,7 @@ ImageMagick (`convert`) as well.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, and `g150-ci` |
-| `make signoff` | The prerequisites, then every release rebuilt from a clean checkout and signed off, in stages two at a time: the flows of 1.0 and the grade, revision 1.1's ECO, the three whole sign-off runs one after another (each at seven cores), each configuration's project checks, views and hand-off set, and the checksums and manifests of all three layouts; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
+| `make signoff` | The prerequisites, then every release rebuilt from a clean checkout and signed off, in two phases: first the flows of 1.0 and the grade, revision 1.1's ECO, each configuration's project checks, views and hand-off set, and the checksums and manifests of all three layouts, two stages at a time; then the three whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
 | `make signoff-newest` | The newest release alone: `make g150-signoff` (the grade's whole sign-off, feed points, checks, views and hand-off set) and the checksums and manifests of all three layouts. It rebuilds the layouts and hand-off sets of 1.0 and 1.1 for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0` and `make rounding-signoff`, or `make signoff`, run those |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
