@@ -15,7 +15,8 @@ G150_CHECKS   := $(G150)/checks
 G150_MAKE      = $(MAKE) --no-print-directory -C $(G150_SRC) BLOCK=grade/g150
 
 .PHONY: g150-copy g150-place g150-route g150-function g150-layout g150-sources \
-        g150-checks g150-signoff g150-ci g150-picture g150-integration-tables
+        g150-checks g150-signoff g150-ci g150-picture g150-integration-tables \
+        g150-datasheet-figures datasheet-figures-fails
 
 # ------------------------------------------------------------------------------
 # Copy
@@ -113,7 +114,7 @@ g150-signoff: g150-route $(REV_ECO)/final.gds
 	$(MAKE) --no-print-directory -k $(G150_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-g150-ci: g150-function g150-route g150-layout
+g150-ci: g150-function g150-route g150-layout datasheet-figures-fails
 
 # ------------------------------------------------------------------------------
 # Picture and datasheet tables
@@ -133,6 +134,21 @@ g150-integration-tables: g150-route
 	    --views $(G150_SRC)/build/views/cdcs_func_ss.lib $(G150_SRC)/build/views/cdcs_func_tt.lib \
 	            $(G150_SRC)/build/views/cdcs_func_ff.lib \
 	    --chains $(G150_FLOW)/scan_chains.txt --out doc/g150
+
+# doc/g150/datasheet_figures.rst is committed: the drop, power and clock
+# figures of the grade's datasheet, from the grade's whole sign-off run and
+# skew report, beside revision 1.1's sign-off run. It reads reports only, so
+# the grade's layout and hand-off set stay as they are. RUN names the runs.
+g150-datasheet-figures:
+	@test -n "$(RUN)" || { echo "g150-datasheet-figures: name the runs, as in RUN='grade sign-off 03'"; exit 1; }
+	python3 flow/datasheet_figures.py --run "$(RUN)" --report build/signoff/cdcs_g150/report.json \
+	    --skew $(G150_ROUTE)/reports/skew_7_final.rpt --compare build/signoff/cdcs_rounding/report.json \
+	    --compare-name "revision 1.1" --out doc/g150/datasheet_figures.rst
+
+# The generator must stop on a report or skew report short of a figure, or
+# with a line it cannot read (tests/datasheet_figures/fails.py).
+datasheet-figures-fails:
+	python3 tests/datasheet_figures/fails.py build/datasheet_figures_bad
 
 # ------------------------------------------------------------------------------
 # Guards of the released layout
