@@ -913,3 +913,4 @@ handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
 # The 1.50 GHz grade
 # ------------------------------------------------------------------------------
 include grade/g150/grade.mk
+include grade/g150_base/base.mk
