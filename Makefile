@@ -424,7 +424,7 @@ integration-tables-fails: views
 
 ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
-    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails
+    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails base-ci
 
 model-test:
 	python3 -m pytest -q model

@@ -1375,3 +1375,136 @@ the grade's cells after scan must stay within 15,930 um2 at the floorplan,
 cells with 87 gcell edges over the router's reserve, none short of tracks,
 at the corners of the work-buffer channels, and the grade's extra cells land
 in the same channels. SLVT cells stay at most 25% of the cells.
+
+13. The ECO-Ready Base of the 1.50 GHz Grade (in progress)
+==========================================================
+
+13.1 Scope
+----------
+
+The base is the next layout of the 1.50 GHz grade (section 12), built so
+that a later fix can be made in the metal layers alone. Its function is the
+grade's: the same RTL behaviour, the same ID value (version 0x02), clk_dsp
+at 667 ps and every target of section 12, in the same outline, with the same
+pins, pin order and supply grid on M8 and M9, so that the DSP top swaps it
+in for release 1.2. It will be release 1.3 once it is signed off; until then
+it is work in progress, and sections 13.2 to 13.5 give its plan and the
+figures of its first trial.
+
+13.2 Version bits
+-----------------
+
+Each bit of the ID register's version field (*Deodar-CDCS Interface*, ID
+register) is the output of a tie cell of its own: TIELOx1 for a 0 and
+TIEHIx1 for a 1, instantiated in the RTL in a module whose instances
+synthesis must keep (the dont_touch attribute), so that the bits are not
+folded into constants in the read multiplexer. A metal change sets a new
+version by moving a bit's net to a spare tie cell of the other value, which
+a cluster within 24 um holds (section 13.4). The value stays 0x02.
+
+13.3 Spare cells
+----------------
+
+The spares come in clusters. The mix follows the grade's routed netlist
+(make base-mix), counted by function: of 106,254 cells, 22,033 inverters,
+18,681 scan flip-flops, 16,260 AO32 (the registers' hold-and-reset gate),
+6,149 buffers, 9,112 XOR and XNOR and, for control, 7,841 two-input AND,
+OR, NAND and NOR gates and 3,734 AOI and OAI gates. A cluster holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Cell
+     - Count
+     - Reason
+   * - DFFHQNx1
+     - 2
+     - a register of the cluster's domain; a non-scan flop, since spares stay
+       out of the chains
+   * - AO32x1
+     - 2
+     - one for each spare flop: the block's registers hold and reset
+       through an AO32 before D, since they reset synchronously and the
+       gated units recirculate; a spare flop needs the same gate
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - control terms of three inputs
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - decodes and qualifiers of a control fix
+   * - INVx2
+     - 2
+     - polarity, and the reset's inversion where a fix needs it
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - compares, parity and counter bits
+   * - BUFx4
+     - 1
+     - a strong buffer for a net that must reach another cluster
+   * - HB1xp67
+     - 2, and 2 more within 8 um of a macro
+     - hold: a metal change can mend hold only with spares, and grade route
+       02 put its hold buffers mostly on the macros' inputs (hold at FF was
+       +5.1 ps)
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the tie-low cell ties every spare input of the cluster; the tie-high
+       cell serves a new constant or a version bit
+
+Sizes are x1 or x2, not the smallest xp sizes, which synthesis bars, so
+that a spare drives a net of the reach's length (24 um) without a buffer;
+the delay cell HB1xp67 is the one xp size. The delay of a spare on such a
+net is not yet measured; the dry run of the metal-only ECO will time it.
+
+There is no spare clock gate: its clock pin would have to join a clock net
+in a metal change, and the flow holds every clock wire. A spare flop that
+serves a gated unit (lanes, engine, cross-fade) recirculates through its
+AO32 instead, and its reset comes from the spare gates as well.
+
+The spare gates are dont_touch, with every input tied to the cluster's
+tie-low cell and the outputs open. The spare flip-flops are clocked from the
+ungated root of their domain (the clock mux's output) before the tree is
+built, and left free for the tree builder, which takes them as ordinary
+sinks and balances them into the skew plan of section 12.4; their D is tied
+low and their outputs are open. They are in no scan chain and are therefore
+untested by scan: a spare that is used by a metal change enters the chains
+only if that change stitches it in.
+
+13.4 Placement and reach
+------------------------
+
+The clusters are laid after global placement and the scan chains and before
+legalization, so that the cells that they displace are legalized around
+them. The clk_dsp clusters stand on a grid of 21 um over the core. A grid
+point on a macro (within 2.5 um of one), in the PLL keep-out or in one of
+the three crowded columns at the corners of the work-buffer channels (grade
+route 02's gcell edges over the router's reserve) moves by up to 9 um to the
+nearest place that holds the cluster, at least half a pitch from any other
+cluster. The hclk clusters stand in the AHB-Lite region: one at the centre
+of the hclk registers, then one beside the farthest hclk register while any
+is more than 20 um from a hclk cluster, up to four.
+
+Every register must have a spare flip-flop of its own domain, and a cluster,
+within 24 um (Manhattan, between cell centres), and each version bit a spare
+tie cell of the other value within 24 um. make base-reach measures the
+spares' count, area and share by function and these distances, largest and
+95th percentile, and fails on a layout with a cluster taken out (make
+base-reach-fails). The crowded columns hold no cluster; the reach that is
+left there is part of the measured largest distance.
+
+13.5 Floorplan and budgets
+--------------------------
+
+The die, core, keep-out, macro places, pins, pin order and supply grid are
+those of section 12.5. The floorplan's cell-area budget stays at 15,930 um2
+for the logic, since the spares come after global placement and the
+floorplan never counts them; the spares are judged at placement against the
+placed-utilization band of the floorplan check (release 1.2 placed at
+62.57%). The skew plan is the grade's (section 12.4), with the spare
+flip-flops as ordinary sinks. Every target of the grade holds at every
+corner in both modes.
+
+Still to come, before the base is released: its whole sign-off with every
+project check, its views, hand-off set and datasheet with generated tables
+and figures, and the metal-only ECO flow with its dry run.

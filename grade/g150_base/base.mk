@@ -28,7 +28,7 @@ BASE_REACH_ARGS = --plan $(BASE_FLOW)/spares/plan.tsv --registers $(BASE_FLOW)/s
                   --max-cluster-um $(BASE_MAX_CLUSTER_UM) --version-pattern 'u_ahb_regs\.gen_version' \
                   --max-version-um $(BASE_MAX_VERSION_UM)
 
-.PHONY: base-copy base-place base-route base-mix base-reach base-reach-fails
+.PHONY: base-copy base-place base-route base-mix base-reach base-reach-fails base-ci
 
 # ------------------------------------------------------------------------------
 # Copy
@@ -90,3 +90,25 @@ base-reach-fails: $(BASE)/design.json
 	    { echo "spare_reach found no register out of reach without cluster $$cluster"; exit 1; }; \
 	echo "spare_reach rejects the layout without cluster $$cluster:"; grep -m 1 '^FAIL planned' $(BASE)/reach_bad/report.rpt; \
 	grep '^FAIL domain' $(BASE)/reach_bad/report.rpt
+
+# The base's part of make ci while it is in progress: its flow to GDS and the
+# spares' reach on the routed layout, with its failing input.
+base-ci: base-route
+	$(MAKE) --no-print-directory base-reach base-reach-fails BASE_REACH_DEF=$(BASE_ROUTE)/final.def
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The routed layout, and the spare clusters over the die with the crowded
+# columns that hold none (flow/spare_picture.py).
+.PHONY: base-picture
+base-picture: $(BASE)/design.json
+	@test -f $(BASE_ROUTE)/final.def || { echo "base-picture: run make base-route first"; exit 1; }
+	@test -s $(BASE_FLOW)/spares/crowded.txt || { echo "base-picture: $(BASE_FLOW)/spares/crowded.txt is missing"; exit 1; }
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BASE_ROUTE)/final.def PICTURE_PNG=$(BASE)/routed_full.png \
+	    PICTURE_WIDTH=1600 $(VIEWER) flow/picture.tcl > $(BASE)/picture.log 2>&1 || { tail -20 $(BASE)/picture.log; exit 1; }
+	$(RESIZE) $(BASE)/routed_full.png -resize 480x -colors 32 doc/images/routed_1_3_base.png
+	python3 flow/spare_picture.py $(BASE_ROUTE)/final.def $(BASE_FLOW)/spares/plan.tsv $(BASE)/spares.svg \
+	    $(addprefix --box ,$(shell cat $(BASE_FLOW)/spares/crowded.txt 2>/dev/null))
+	$(RESIZE) $(BASE)/spares.svg -resize 480x -colors 32 doc/images/spares_1_3_base.png

@@ -16,7 +16,8 @@
 #   - one tie-high and one tie-low cell, whose nets are dont_touch.
 # It writes $build_dir/spares/plan.tsv (one line a spare cell) and
 # $build_dir/spares/registers.tsv (each register of the design and its clock)
-# for flow/spare_reach.py.
+# for flow/spare_reach.py, and $build_dir/spares/crowded.txt (the crowded
+# columns, one box a line) for the picture.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -185,6 +186,9 @@ proc spare_cells {name flops extra_hold} {
 # ------------------------------------------------------------------------------
 # Grid of clk_dsp clusters
 # ------------------------------------------------------------------------------
+set thin_file [open $build_dir/spares/crowded.txt w]
+foreach box $spare_thin_boxes { puts $thin_file [join $box ,] }
+close $thin_file
 set plan_file [open $build_dir/spares/plan.tsv w]
 puts $plan_file "# instance\tcluster\tdomain\tkind\tmaster\tx_um\ty_um\t(written by spares.tcl)"
 set spare_fixed_names {}
