@@ -21,9 +21,11 @@ here from the grade's own layout.
 
 The tables marked as generated below are written by ``make
 g150-integration-tables`` from the grade's routed DEF, its views and its scan
-stitching record, and name the run they were read from. The other figures
-come from grade sign-off 01 and the project's checks on the same layout
-(grade route 02 in the runs records).
+stitching record, and the drop, power and clock figures by ``make
+g150-datasheet-figures`` from the grade's whole sign-off run and its skew
+report; each names the run it was read from. The other figures come from
+grade sign-off 01 and the project's checks on the same layout (grade route
+02 in the runs records).
 
 2. Outline and Placement
 ========================
@@ -81,29 +83,16 @@ g150-sources``). Its supply pins are listed below (generated).
    :start-after: .. begin supply
    :end-before: .. end supply
 
-The drop on the workload's power at TT (0.70 V), with the feed points as
-ideal sources (grade sign-off 01), is listed below.
+The drop on the workload's power and the power are generated from the
+grade's whole sign-off run (``make g150-datasheet-figures``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
+.. include:: g150/datasheet_figures.rst
+   :start-after: .. begin drop
+   :end-before: .. end drop
 
-   * - Rail
-     - Block's drop at TT
-     - Limit for the whole path
-     - Left to the top's grid
-   * - VDD
-     - 1.60% (11.2 mV)
-     - 3% (21.0 mV)
-     - 1.40% (9.8 mV)
-   * - VSS
-     - 1.51% (10.6 mV)
-     - 3% (21.0 mV)
-     - 1.49% (10.4 mV)
-
-The grade draws 278.0 mW at TT on the workload, against 269.2 mW for
-revision 1.1, so the top's grid must carry about 397 mA into the feed points
-of each instance. Of that power, 228.6 mW is the macros'.
+.. include:: g150/datasheet_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 5. Clocks
 =========
@@ -111,57 +100,23 @@ of each instance. Of that power, 228.6 mW is the macros'.
 clk_dsp runs at 667 ps, hclk at 2,500 ps and clk_scan at 10,000 ps. The
 trees are built as in the block's datasheet, section 5, to the grade's skew
 plan (*Deodar-CDCS Specification*, section 12.4), whose offsets are those of
-the 1.41 GHz block. The arrivals, midway between early and late and counted
-from the edge at the clock pin, are listed below. The first two rows come
-from grade sign-off 01's clocks check, the others from ``make skew-report``
-on the same layout.
+the 1.41 GHz block. The table and the comparison below are generated
+(``make g150-datasheet-figures``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 52 16 16 16
+.. include:: g150/datasheet_figures.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-   * - Figure
-     - SS
-     - FF
-     - Limit
-   * - clk_dsp mean arrival of the port budgets
-     - 323.8 ps
-     - 222.4 ps
-     -
-   * - hclk mean arrival of the port budgets
-     - 315.8 ps
-     - 192.5 ps
-     -
-   * - clk_dsp mean register arrival, skew report
-     - 322.1 ps
-     - 220.7 ps
-     -
-   * - clk_dsp insertion delay, latest register
-     - 337.9 ps
-     - 234.1 ps
-     - 380 ps
-   * - clk_dsp skew among registers
-     - 24.1 ps
-     - 25.1 ps
-     - 60 ps
-   * - Macro offsets, 24 macros
-     - -52.2 to -48.3 ps
-     - -41.3 to -36.3 ps
-     - -60 +- 15 (SS), -35 +- 15 (FF)
-   * - clk_dsp port registers against the mean, worst of 518
-     - -5.1 ps
-     - -9.8 ps
-     - 0 +- 15 ps
-   * - hclk port registers against the mean, worst of 166
-     - -2.2 ps
-     - -2.0 ps
-     - 0 +- 15 ps
+.. include:: g150/datasheet_figures.rst
+   :start-after: .. begin compare
+   :end-before: .. end compare
 
 The top balances its clk_dsp sinks that exchange data with the grade against
-the mean arrival of the port budgets, 323.8 ps at SS and 222.4 ps at FF after
-the edge at the block's pin, and its AHB-Lite manager against hclk's, 315.8
-ps and 192.5 ps. These are 14.6 ps and 6.5 ps later than revision 1.1's for
-clk_dsp, so a top that swaps the grade in must balance its tree again.
+the mean arrival of the port budgets (the table's first row, counted from
+the edge at the block's pin), and its AHB-Lite manager against hclk's (the
+second row). The comparison above gives how much later these are than
+revision 1.1's, so a top that swaps the grade in must balance its tree
+again.
 
 6. Port Timing
 ==============

@@ -179,10 +179,55 @@ has none. The DSP top must balance its clock tree again for the grade: its
 port-budget mean arrival of clk_dsp is 14.6 ps later at SS and 6.5 ps later
 at FF than revision 1.1's (datasheet, section 5).
 
+## Release 1.3 (in progress): the ECO-ready base
+
+Release 1.3 is to be the next base of the 1.50 GHz grade, with spare cells
+so that a later fix can be made in the metal layers alone, and a metal-only
+ECO flow proved by a dry run (specification, section 13). It is not
+released: what stands is its plan, its copy and flow, its spare stage and
+reach check, its sign-off configuration and a first trial; its sign-off,
+the ECO flow and the dry run are open (see "Open").
+
+The base lives in `grade/g150_base/`: `make base-copy` copies the grade's
+copy into `build/g150_base/src` and applies the base's two patches (the ID
+register's version bits on tie cells of their own, kept through synthesis,
+and the hook that lays the spare clusters in the detailed placement stage),
+and the copy's flow runs with `BLOCK=grade/g150_base`. Nothing of it is read
+by release 1.0's rules or by the copies of revision 1.1 and the grade, and
+the three earlier layouts and hand-off sets stay byte-identical to their
+recorded checksums and manifests: release 1.2's were recorded from a
+rebuild of v1.2 before any change (`runs/rebuild_1_2.rst`) and joined
+`make layout-checksums` and `make handoff-manifests`.
+
+Each cluster holds two spare flip-flops, two AO32 (one for each flop's hold
+and reset), AOI21, OAI21, NAND2, NOR2, two inverters, XOR2, XNOR2, a BUFx4,
+two delay cells (two more near the macros) and a tie-high and a tie-low
+cell; the mix follows the grade's netlist by function (specification,
+section 13.3). There is no spare clock gate. The clk_dsp clusters stand on
+a 21 um grid, moved off the macros and out of the crowded channel columns;
+hclk clusters stand in the AHB-Lite region. Base trial 01
+(`runs/base_trial_01.rst`, the flow's reports and the project's checks, no
+sign-off run yet) placed 115 clk_dsp and 4 hclk clusters, 2,133 cells and
+244.1 um2, 1.49% of the cell area, and every register has a spare flip-flop
+of its own domain within 21.3 um (clk_dsp, 95th percentile 16.8 um) and
+16.8 um (hclk); each version bit has a spare tie cell of the other value
+within 10.5 um. The base routed with no router violation, setup +4.7 ps at
+SS and hold +6.1 ps at FF after the flow's repairs (release 1.2: +20.9 and
++5.1 ps at sign-off), at 63.06% placed utilization (62.57%) and 141 gcell
+edges over the router's reserve (97).
+
+![Spare clusters of the base](doc/images/spares_1_3_base.png)
+
+The spare clusters of base trial 01 over the die (blue clk_dsp, red hclk;
+grey the macros; orange the crowded columns, which hold none).
+
 ## Status
 
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
-1.1"), and its 1.50 GHz grade as 1.2 (see "Release 1.2"). Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+1.1"), and its 1.50 GHz grade as 1.2 (see "Release 1.2"); release 1.3, the
+grade's ECO-ready base, is in progress (see "Release 1.3"). The figures of
+this README come from the runs that each names; the latest, sign-off 08,
+is of commit 5560663. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
@@ -351,14 +396,30 @@ resets and scan.
   input into the cross-fade's output registers, with 20.9 ps left against
   the 320 ps input delay; a top whose coef_ready arrives later than the
   budget fails first there. The grade's datasheet repeats no section of the
-  block's datasheet that holds as written, and its tables are generated, but
-  its clock, drop and power figures were typed from grade sign-off 01 and
-  the skew report. The grade's hand-off manifest names the main tree's
+  block's datasheet that holds as written; its tables, and since sign-off 08
+  its drop, power and clock figures, are generated (the figures from grade
+  sign-off 03 and revision sign-off 05). The grade's hand-off manifest names the main tree's
   commit, as revision 1.1's does. The grade carries the mutant survivors of
   revision 1.1, answered as above, and no bench patch of its own.
 * CI was timed at 106.0 minutes with a whole `make signoff` running beside
-  it, not alone; it stays under the 120 minutes that the plan aims for, but
-  its time alone was not measured for this release.
+  it, not alone (commit 9b1337b); its time alone has not been measured.
+* Release 1.3, the ECO-ready base, is in progress (specification, section
+  13; `runs/base_trial_01.rst`). Open: the base's whole sign-off run and its
+  project checks but skew, hold area, SLVT share and the floorplan check
+  (four-state reset, gate rule, reset alignment, scan shift, routed
+  equivalence), its views, hand-off set and datasheet; whether sign-off
+  accepts the synthesized netlist with the version bits' kept module beside
+  the top; the spares take 1.49% of the cell area against the planned 1%,
+  and cost 16 ps of setup after the repair in base trial 01; the metal-only
+  ECO flow in `eco/` (mapping cones onto spares, routing only the changed
+  nets with every other wire held, hold repair with spare delay cells) and
+  its configuration; the dry run with one change in each clock domain and
+  the version at 0x03, with its model and bench patches; the base and dry
+  run in `make signoff` and their flows in CI; and the release itself. The
+  delay of a spare on a net of the reach's length is not yet timed.
+* `make signoff` runs three configurations today; with the base and the
+  dry run its time is estimated at about 150 minutes (`runs/signoff_08.rst`),
+  not measured.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -419,8 +480,27 @@ ImageMagick (`convert`) as well.
 | `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
 | `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
 | `make g150-integration-tables RUN=NAME`, `make g150-picture` | The grade's datasheet tables (`doc/g150/integration_tables.rst`) and its layout picture |
+| `make g150-datasheet-figures RUN=NAME` | The grade datasheet's drop, power and clock figures (`doc/g150/datasheet_figures.rst`) from the grade's whole sign-off run, its skew report and revision 1.1's sign-off run (`datasheet-figures-fails` sees the generator reject seven damaged inputs) |
+| `make base-place`, `make base-route` | Release 1.3 in progress: the base's copy in `build/g150_base/src` and its flow with the spare clusters, to placement or to GDS, with `BLOCK=grade/g150_base` |
+| `make base-reach`, `make base-mix`, `make base-picture` | The spares' count, area, share and reach (`base-reach-fails` sees it reject a layout with a cluster taken out), the grade's cells by function, and the base's pictures |
+| `make base-ci` | The base's part of `make ci`: its flow to GDS and the spares' reach with its failing input |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
+
+One clean call of `make signoff`, from a fresh clone of commit 5560663
+with an empty build folder and nothing else on the machine, took 86.3
+minutes (5,177 s) with a peak of 30.6 GB of memory in use, 20.2 GB in its
+largest process, and passed: SIGNOFF PASS for 1.0, 1.1 and 1.2 with their
+records compared, every project check, and the three layouts and hand-off
+sets equal to their checksums and manifests (sign-off 08,
+`runs/signoff_08.rst`). Its first phase, the flows, ECO, checks, views and
+hand-off sets two at a time, took 15.4 minutes, and the three whole
+sign-off runs, one after another and each alone at 15 cores, 70.9 minutes;
+a whole run takes up to about 27 GB, so two do not fit side by side.
+`make signoff-newest` signs off release 1.2 alone with the checksums and
+manifests of the earlier layouts (about 25 minutes of sign-off run after
+the flows), and leaves out the sign-off runs, checks and proofs of 1.0 and
+1.1.
 
 `make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
 commit 9b1337b (revision 1.1 and the 1.50 GHz grade included) took 106.0
