@@ -115,3 +115,18 @@ own timing are not measured yet. The synthesized netlist keeps the version
 bits' module (two variants of cdcs_version_bit beside the top), so it is no
 longer one flat module; whether sign-off's checks accept that is not yet
 tried.
+
+Sign-off probe
+==============
+
+``signoff run -j 2 signoff/cdcs_g150_base.toml --only design,structure,equiv``
+(its own output folder, no sign-off) on the trial's layout failed structure
+and equiv: the routed netlist could not be read, because each cluster's tie
+nets had the names of its tie cells (``spare_c000_tie_high`` as a net and as
+a cell). The nets are now named ``..._net_low`` and ``..._net_high`` (the
+commit after 3a40fef); the base was routed again (``make base-ci``) with
+every figure above unchanged, and the probe repeated: design (14 of 14),
+structure (7 of 7) and equiv (6 of 6, scan held off) passed, so sign-off
+reads the synthesized netlist with the version bits' kept module and the
+routed netlist with the spares. The rest of the sign-off run has not been
+made.

@@ -133,9 +133,11 @@ proc spare_cluster {name domain x y cells} {
         set queue  [lrange $queue 1 end]
     }
 
-    # Ties first, then the rest, each connected as the header says.
-    set tie_low  [odb::dbNet_create $::block ${name}_tie_low]
-    set tie_high [odb::dbNet_create $::block ${name}_tie_high]
+    # Ties first, then the rest, each connected as the header says. The tie
+    # nets' names differ from the tie cells' (a netlist cannot hold a net
+    # and a cell of one name).
+    set tie_low  [odb::dbNet_create $::block ${name}_net_low]
+    set tie_high [odb::dbNet_create $::block ${name}_net_high]
     foreach item $plan {
         lassign $item inst_name master cx cy orient
         set inst [odb::dbInst_create $::block $master $inst_name]

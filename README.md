@@ -407,9 +407,9 @@ resets and scan.
   13; `runs/base_trial_01.rst`). Open: the base's whole sign-off run and its
   project checks but skew, hold area, SLVT share and the floorplan check
   (four-state reset, gate rule, reset alignment, scan shift, routed
-  equivalence), its views, hand-off set and datasheet; whether sign-off
-  accepts the synthesized netlist with the version bits' kept module beside
-  the top; the spares take 1.49% of the cell area against the planned 1%,
+  equivalence), its views, hand-off set and datasheet (a probe of sign-off's
+  design, structure and equiv checks passed on base trial 01's layout once
+  the tie nets were renamed, `runs/base_trial_01.rst`); the spares take 1.49% of the cell area against the planned 1%,
   and cost 16 ps of setup after the repair in base trial 01; the metal-only
   ECO flow in `eco/` (mapping cones onto spares, routing only the changed
   nets with every other wire held, hold repair with spare delay cells) and
