@@ -401,8 +401,11 @@ resets and scan.
   sign-off 03 and revision sign-off 05). The grade's hand-off manifest names the main tree's
   commit, as revision 1.1's does. The grade carries the mutant survivors of
   revision 1.1, answered as above, and no bench patch of its own.
-* CI was timed at 106.0 minutes with a whole `make signoff` running beside
-  it, not alone (commit 9b1337b); its time alone has not been measured.
+* CI (`.ci/run`, empty HOME) on a clean clone of commit ffa5806 passed in
+  84.5 minutes, with a base route and a small sign-off probe beside it for
+  its first 25 minutes; its time alone has not been measured. The commits
+  after it change only the spare tie nets' names, whose base flow and reach
+  check (`make base-ci`) passed on their own, and the documents.
 * Release 1.3, the ECO-ready base, is in progress (specification, section
   13; `runs/base_trial_01.rst`). Open: the base's whole sign-off run and its
   project checks but skew, hold area, SLVT share and the floorplan check
@@ -502,7 +505,10 @@ manifests of the earlier layouts (about 25 minutes of sign-off run after
 the flows), and leaves out the sign-off runs, checks and proofs of 1.0 and
 1.1.
 
-`make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
+`make ci` from a clean clone of commit ffa5806 (the base's flow and the
+new failing inputs included) took 84.5 minutes and passed, with a base
+route and a sign-off probe beside it for its first 25 minutes. `make ci`
+(through `.ci/run`, with an empty HOME) from a clean clone of
 commit 9b1337b (revision 1.1 and the 1.50 GHz grade included) took 106.0
 minutes on this machine at the pinned thread counts and passed, with the
 first call of `make signoff` (sign-off 07) running beside it for its first 73
