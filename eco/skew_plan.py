@@ -2,11 +2,13 @@
 # ------------------------------------------------------------------------------
 # skew_plan.py  Skew plan of release 1.0 beside revision 1.1
 # ------------------------------------------------------------------------------
-"""Usage: skew_plan.py BEFORE.rpt AFTER.rpt
+"""Usage: skew_plan.py BEFORE.rpt AFTER.rpt [BEFORE_NAME AFTER_NAME]
 
 Reads two reports of flow/skew_report.tcl and prints every figure of both
 side by side, then the macro offsets of each corner against their bounds.
 Exit 1 when a report cannot be read or the two do not hold the same items.
+An item that counts registers ("worst of N") matches whatever the count,
+since spare flip-flops add sinks.
 """
 
 import re
@@ -52,7 +54,8 @@ def read_report(path):
                 break
         else:
             item["note"] = rest
-        items[found.group("label").strip()] = item
+        item["label"] = found.group("label").strip()
+        items[re.sub(r" of \d+", " of N", item["label"])] = item
     for wanted in ("Clock trees", "Macro clock offsets", "Port register offsets"):
         if not any(name.startswith(wanted) for name in sections):
             raise ReportError(f"{path}: no section '{wanted}'")
@@ -70,8 +73,10 @@ def macro_summary(items, corner):
 
 
 def main(arguments):
-    if len(arguments) != 2:
+    if len(arguments) not in (2, 4):
         sys.exit(__doc__)
+    old_name, new_name = arguments[2:4] if len(arguments) == 4 else ("1.0", "1.1")
+    arguments = arguments[:2]
     try:
         before, after = (read_report(path) for path in arguments)
     except ReportError as error:
@@ -79,22 +84,22 @@ def main(arguments):
         return 1
     if before.keys() != after.keys():
         for name in sorted(before.keys() - after.keys()):
-            print(f"FAIL {name} is in {arguments[0]} only")
+            print(f"FAIL {before[name]['label']} is in {arguments[0]} only")
         for name in sorted(after.keys() - before.keys()):
-            print(f"FAIL {name} is in {arguments[1]} only")
+            print(f"FAIL {after[name]['label']} is in {arguments[1]} only")
         return 1
 
-    print(f"Skew plan, release 1.0 ({arguments[0]}) and revision 1.1 ({arguments[1]}), in ps")
+    print(f"Skew plan, {old_name} ({arguments[0]}) and {new_name} ({arguments[1]}), in ps")
     section = None
     for name, item in after.items():
         if item["section"] != section:
             section = item["section"]
             print()
             print(section)
-            print(f"{'':34} {'1.0':>8} {'1.1':>8} {'change':>7}  {'bound':<12} 1.1")
+            print(f"{'':34} {old_name:>8} {new_name:>8} {'change':>7}  {'bound':<12} {new_name}")
         old = before[name]
         note = item["note"] if item["note"] == old["note"] else f"{old['note']} / {item['note']}"
-        line = (f"{name:34} {old['value']:8.1f} {item['value']:8.1f} {item['value'] - old['value']:+7.1f}  "
+        line = (f"{item['label']:34} {old['value']:8.1f} {item['value']:8.1f} {item['value'] - old['value']:+7.1f}  "
                 f"{item['limit']:<12} {item['verdict'] or note}")
         print(line.rstrip())
 
@@ -104,11 +109,11 @@ def main(arguments):
         rows = [macro_summary(report, corner) for report in (before, after)]
         count, _, _, low, high, _ = rows[1]
         print(f"{corner.upper()}, {count} macros, bound {low} to {high} ps: "
-              f"1.0 {rows[0][1]:.1f} to {rows[0][2]:.1f} (margin {rows[0][5]:.1f}), "
-              f"1.1 {rows[1][1]:.1f} to {rows[1][2]:.1f} (margin {rows[1][5]:.1f})")
+              f"{old_name} {rows[0][1]:.1f} to {rows[0][2]:.1f} (margin {rows[0][5]:.1f}), "
+              f"{new_name} {rows[1][1]:.1f} to {rows[1][2]:.1f} (margin {rows[1][5]:.1f})")
 
     failed = [name for name, item in after.items() if item["verdict"] == "FAIL"]
-    print(f"skew_plan: {len(after)} figures, {len(failed)} outside the plan in 1.1")
+    print(f"skew_plan: {len(after)} figures, {len(failed)} outside the plan in {new_name}")
     return 0
 
 

@@ -31,6 +31,23 @@ cdcs-g150,setup_slack_ns,0.020888
 cdcs-g150,synth_cells,98311
 cdcs-g150,timed_endpoints,79820
 cdcs-g150,wire_length_um,609431
+cdcs-g150-base,bench_bin0_error_lsb,0.000192
+cdcs-g150-base,bench_coef_error_lsb,1.40263
+cdcs-g150-base,bench_fade_step_cycles,128
+cdcs-g150-base,bench_update_cycles,11572
+cdcs-g150-base,cell_area_um2,16376
+cdcs-g150-base,core_area_um2,53610.1
+cdcs-g150-base,die_area_um2,55647.1
+cdcs-g150-base,excepted_endpoints,192
+cdcs-g150-base,exceptions,12
+cdcs-g150-base,hold_slack_ns,0.00417
+cdcs-g150-base,max_delays_ns,0.667
+cdcs-g150-base,period_ns,0.667
+cdcs-g150-base,power_mw,278.567
+cdcs-g150-base,setup_slack_ns,0.001476
+cdcs-g150-base,synth_cells,97963
+cdcs-g150-base,timed_endpoints,79820
+cdcs-g150-base,wire_length_um,611792
 cdcs-rounding,bench_bin0_error_lsb,0.000192
 cdcs-rounding,bench_coef_error_lsb,1.40263
 cdcs-rounding,bench_fade_step_cycles,128

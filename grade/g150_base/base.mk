@@ -28,7 +28,7 @@ BASE_REACH_ARGS = --plan $(BASE_FLOW)/spares/plan.tsv --registers $(BASE_FLOW)/s
                   --max-cluster-um $(BASE_MAX_CLUSTER_UM) --version-pattern 'u_ahb_regs\.gen_version' \
                   --max-version-um $(BASE_MAX_VERSION_UM)
 
-.PHONY: base-copy base-place base-route base-mix base-reach base-reach-fails base-ci
+.PHONY: base-copy base-place base-route base-mix base-reach base-reach-fails base-function base-ci
 
 # ------------------------------------------------------------------------------
 # Copy
@@ -65,12 +65,12 @@ base-mix: g150-route
 # ------------------------------------------------------------------------------
 # Spares
 # ------------------------------------------------------------------------------
-# Count, area, share and reach of the spares on the placed layout, or on the
-# routed one with BASE_REACH_DEF=$(BASE_ROUTE)/final.def.
-BASE_REACH_DEF ?= $(BASE_FLOW)/5_place.def
+# Count, area, share and reach of the spares on the routed layout, or on the
+# placed one with BASE_REACH_DEF=$(BASE_FLOW)/5_place.def.
+BASE_REACH_DEF ?= $(BASE_ROUTE)/final.def
 
 base-reach: $(BASE)/design.json
-	@test -f $(BASE_REACH_DEF) || { echo "base-reach: $(BASE_REACH_DEF) is missing: run make base-place or base-route"; exit 1; }
+	@test -f $(BASE_REACH_DEF) || { echo "base-reach: $(BASE_REACH_DEF) is missing: run make base-route or base-place"; exit 1; }
 	python3 flow/spare_reach.py --def $(BASE_REACH_DEF) $(BASE_REACH_ARGS) --out $(BASE)/spare_reach.rpt
 
 # The check must fail on the layout with one cluster taken out, on the
@@ -91,10 +91,93 @@ base-reach-fails: $(BASE)/design.json
 	echo "spare_reach rejects the layout without cluster $$cluster:"; grep -m 1 '^FAIL planned' $(BASE)/reach_bad/report.rpt; \
 	grep '^FAIL domain' $(BASE)/reach_bad/report.rpt
 
-# The base's part of make ci while it is in progress: its flow to GDS and the
-# spares' reach on the routed layout, with its failing input.
-base-ci: base-route
+# Sign-off's function groups on the base's copy
+base-function: $(BASE)/design.json
+	$(SIGNOFF) run signoff/cdcs_g150_base.toml --only lock,design,bench,mutants,coverage --out build/signoff/base_function
+
+# The base's part of make ci: its function, its flow to GDS and the spares'
+# reach on the routed layout, with its failing input.
+base-ci: base-function base-route
 	$(MAKE) --no-print-directory base-reach base-reach-fails BASE_REACH_DEF=$(BASE_ROUTE)/final.def
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+# Each goal runs in the copy on its own and is timed, and every goal runs
+# even after one has failed.
+BASE_CHECKS := $(BASE)/checks
+
+define base_goals
+	@mkdir -p $(BASE_CHECKS)
+	@status=0; \
+	for goal in $(1); do \
+	    echo "base: $$goal"; \
+	    if /usr/bin/time -f "$$goal: %e s" -o $(BASE_CHECKS)/$$goal.time \
+	            $(BASE_MAKE) $(2) $$goal > $(BASE_CHECKS)/$$goal.log 2>&1; then \
+	        grep -h -E '^(FAIL|floorplan: |hold_area: |vt_share: |skew_report: |manifest: |check_handoff: |check_views: |eqcheck: )|PASS' \
+	            $(BASE_CHECKS)/$$goal.log; \
+	    else \
+	        tail -20 $(BASE_CHECKS)/$$goal.log; \
+	        echo "base: $$goal FAIL, log in $(BASE_CHECKS)/$$goal.log"; status=1; \
+	    fi; \
+	    cat $(BASE_CHECKS)/$$goal.time; \
+	done; \
+	exit $$status
+endef
+
+# The supply feed points must be those that sign-off's drop analysis takes.
+base-sources: base-route
+	$(BASE_MAKE) ir-drop > $(BASE)/ir_drop.log 2>&1 || { tail -20 $(BASE)/ir_drop.log; exit 1; }
+	python3 flow/write_sources.py $(BASE_FLOW)/reports $(BASE)/cdcs_sources.toml
+	@if cmp -s $(BASE)/cdcs_sources.toml signoff/cdcs_sources.toml; then \
+	    echo "base-sources PASS: the base's feed points equal signoff/cdcs_sources.toml"; \
+	else \
+	    diff signoff/cdcs_sources.toml $(BASE)/cdcs_sources.toml | head -5; \
+	    echo "base-sources FAIL: the base's feed points differ from signoff/cdcs_sources.toml"; exit 1; \
+	fi
+
+BASE_GOALS := check-floorplan skew-report hold-area vt-share fourstate gate-rule reset-sync \
+              scan-sim routed-equivalence views views-compare handoff
+
+base-checks: base-route
+	$(call base_goals,$(BASE_GOALS),SCAN_DB=build/route/7_final.odb HANDOFF_RUN=$(HANDOFF_RUN) \
+	    GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR))
+
+# The base keeps the grade's skew plan: its clock figures beside the grade's.
+base-skew-plan: base-checks g150-route
+	@test -f $(G150_ROUTE)/reports/skew_7_final.rpt || \
+	    { echo "base-skew-plan: no skew report of the grade, run make g150-checks"; exit 1; }
+	python3 eco/skew_plan.py $(G150_ROUTE)/reports/skew_7_final.rpt $(BASE_ROUTE)/reports/skew_7_final.rpt 1.2 base \
+	    > $(BASE_CHECKS)/skew_plan.txt || { cat $(BASE_CHECKS)/skew_plan.txt; exit 1; }
+	@sed -n '/^Clock trees/,/^$$/p;/^Macro offsets by corner/,$$p' $(BASE_CHECKS)/skew_plan.txt
+
+BASE_SIGNOFF_CHECKS := base-sources base-checks base-skew-plan base-reach
+
+# The whole sign-off of the base, then every project check on its layout.
+base-signoff: base-route
+	@$(SIGNOFF_RUN) signoff/cdcs_g150_base.toml --out build/signoff/cdcs_g150_base; status=$$?; \
+	$(MAKE) --no-print-directory -k $(BASE_SIGNOFF_CHECKS) BASE_REACH_DEF=$(BASE_ROUTE)/final.def || status=1; \
+	exit $$status
+
+# doc/g150_base/datasheet_figures.rst is committed: the base's drop, power
+# and clock figures from its whole sign-off run.
+base-datasheet-figures:
+	@test -n "$(RUN)" || { echo "base-datasheet-figures: name the runs, as in RUN='base sign-off 01'"; exit 1; }
+	@mkdir -p doc/g150_base
+	python3 flow/datasheet_figures.py --run "$(RUN)" --report build/signoff/cdcs_g150_base/report.json \
+	    --skew $(BASE_ROUTE)/reports/skew_7_final.rpt --out doc/g150_base/datasheet_figures.rst
+
+# doc/g150_base/integration_tables.rst is committed; RUN names the run.
+base-integration-tables: base-route
+	@test -n "$(RUN)" || { echo "base-integration-tables: name the run, as in RUN='base sign-off 01'"; exit 1; }
+	$(BASE_MAKE) views
+	python3 flow/integration_tables.py --run "$(RUN)" --period-ps 667 \
+	    --def $(BASE_ROUTE)/final.def --lef $(BASE_SRC)/build/views/cdcs.lef \
+	    --views $(BASE_SRC)/build/views/cdcs_func_ss.lib $(BASE_SRC)/build/views/cdcs_func_tt.lib \
+	            $(BASE_SRC)/build/views/cdcs_func_ff.lib \
+	    --chains $(BASE_FLOW)/scan_chains.txt --out doc/g150_base
+
+.PHONY: base-sources base-checks base-skew-plan base-signoff base-datasheet-figures base-integration-tables
 
 # ------------------------------------------------------------------------------
 # Pictures
