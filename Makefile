@@ -424,7 +424,8 @@ integration-tables-fails: views
 
 ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
-    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails base-ci
+    rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails base-ci \
+    dry-ci
 
 model-test:
 	python3 -m pytest -q model
@@ -469,24 +470,29 @@ endef
 #      at SIGNOFF_JOBS = 15 cores.
 # A run needs only its own layout, but waits for phase 1 to end.
 #
-#   copies     revision 1.1's and the grade's patched copies
+#   copies     the patched copies of 1.1, the grade, the base and the dry run
 #   flow-1.0   release 1.0 to GDS                          (after nothing)
 #   flow-1.2   the grade to GDS                            (after copies)
+#   flow-base  the base to GDS                             (after copies)
 #   eco-1.1    revision 1.1's reference and ECO            (after copies, flow-1.0)
-#   checks-1.0 / checks-1.1 / checks-1.2  each configuration's project checks,
-#              views and hand-off set                      (after its layout)
+#   eco-dry    the dry run's reference and metal-only ECO  (after flow-base)
+#   checks-1.0 / checks-1.1 / checks-1.2 / checks-base / checks-dry  each
+#              configuration's project checks, and views and hand-off set
+#              where it has them                           (after its layout)
 #   earlier    checksums of the routed DEFs and the hand-off manifests
-#              of 1.0, 1.1 and 1.2                         (after the three checks)
+#              of 1.0, 1.1 and 1.2                         (after the checks)
 #   run-1.0    sign-off of signoff/cdcs.toml               (after phase 1)
 #   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after run-1.0)
 #   run-1.2    sign-off of signoff/cdcs_g150.toml          (after run-1.1)
+#   run-base   sign-off of signoff/cdcs_g150_base.toml     (after run-1.2)
+#   run-dry    sign-off of signoff/cdcs_dry_run.toml       (after run-base)
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  := 15
 SIGNOFF_LOGS  := build/signoff_logs
 SIGNOFF_RUN    = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 EARLIER_CHECKS := layout-checksums handoff-manifests
-SIGNOFF_STAGES := copies flow-1.0 flow-1.2 eco-1.1 checks-1.0 checks-1.1 checks-1.2 earlier \
-                  run-1.0 run-1.1 run-1.2
+SIGNOFF_STAGES := copies flow-1.0 flow-1.2 flow-base eco-1.1 eco-dry checks-1.0 checks-1.1 checks-1.2 \
+                  checks-base checks-dry earlier run-1.0 run-1.1 run-1.2 run-base run-dry
 
 # $(1) stage, $(2) stages it needs, $(3) commands. A stage runs only when
 # every stage it needs ended with status 0.
@@ -524,7 +530,7 @@ signoff: prerequisites
 signoff-stages: $(SIGNOFF_STAGES:%=signoff-stage-%)
 
 signoff-stage-copies:
-	$(call stage,copies,,$(MAKE) --no-print-directory rounding-copy g150-copy)
+	$(call stage,copies,,$(MAKE) --no-print-directory rounding-copy g150-copy base-copy dry-copy)
 
 signoff-stage-flow-1.0:
 	$(call stage,flow-1.0,,$(MAKE) --no-print-directory finish)
@@ -532,11 +538,17 @@ signoff-stage-flow-1.0:
 signoff-stage-flow-1.2: signoff-stage-copies
 	$(call stage,flow-1.2,copies,$(MAKE) --no-print-directory g150-route)
 
+signoff-stage-flow-base: signoff-stage-copies
+	$(call stage,flow-base,copies,$(MAKE) --no-print-directory base-route)
+
+signoff-stage-eco-dry: signoff-stage-flow-base
+	$(call stage,eco-dry,flow-base,$(MAKE) --no-print-directory dry-compare $(DRY_SPLICE)/reference.v)
+
 signoff-stage-eco-1.1: signoff-stage-copies signoff-stage-flow-1.0
 	$(call stage,eco-1.1,copies flow-1.0,$(MAKE) --no-print-directory rounding-compare $(REV_SPLICE)/reference.v)
 
 SIGNOFF_PHASE1 := signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2 \
-                  signoff-stage-earlier
+                  signoff-stage-checks-base signoff-stage-checks-dry signoff-stage-earlier
 
 signoff-stage-run-1.0: signoff-stage-flow-1.0 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.0,flow-1.0,$(SIGNOFF_RUN) signoff/cdcs.toml --out build/signoff/cdcs)
@@ -547,6 +559,12 @@ signoff-stage-run-1.1: signoff-stage-eco-1.1 signoff-stage-run-1.0 $(SIGNOFF_PHA
 signoff-stage-run-1.2: signoff-stage-flow-1.2 signoff-stage-eco-1.1 signoff-stage-run-1.1 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.2,flow-1.2 eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150)
 
+signoff-stage-run-base: signoff-stage-flow-base signoff-stage-run-1.2 $(SIGNOFF_PHASE1)
+	$(call stage,run-base,flow-base,$(SIGNOFF_RUN) signoff/cdcs_g150_base.toml --out build/signoff/cdcs_g150_base)
+
+signoff-stage-run-dry: signoff-stage-eco-dry signoff-stage-run-base $(SIGNOFF_PHASE1)
+	$(call stage,run-dry,eco-dry,$(SIGNOFF_RUN) signoff/cdcs_dry_run.toml --out build/signoff/cdcs_dry_run)
+
 signoff-stage-checks-1.0: signoff-stage-flow-1.0
 	$(call stage,checks-1.0,flow-1.0,$(call run_checks,signoff 1.0,$(SIGNOFF_CHECKS)))
 
@@ -555,6 +573,14 @@ signoff-stage-checks-1.1: signoff-stage-eco-1.1
 
 signoff-stage-checks-1.2: signoff-stage-flow-1.2
 	$(call stage,checks-1.2,flow-1.2,$(call run_checks,signoff 1.2,$(G150_SIGNOFF_CHECKS)))
+
+# The base's skew plan reads the grade's skew report, and the dry run's the
+# base's.
+signoff-stage-checks-base: signoff-stage-flow-base signoff-stage-checks-1.2
+	$(call stage,checks-base,flow-base checks-1.2,$(call run_checks,signoff base,$(BASE_SIGNOFF_CHECKS)))
+
+signoff-stage-checks-dry: signoff-stage-eco-dry signoff-stage-checks-base
+	$(call stage,checks-dry,eco-dry checks-base,$(call run_checks,signoff dry run,$(DRY_SIGNOFF_CHECKS)))
 
 signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2
 	$(call stage,earlier,,$(call run_checks,earlier layouts,$(EARLIER_CHECKS)))
@@ -583,10 +609,11 @@ signoff-summary:
 signoff-stages-fails:
 	@$(MAKE) --no-print-directory signoff SIGNOFF=false SIGNOFF_LOGS=build/signoff_logs_bad \
 	    SIGNOFF_CHECKS=prerequisites-short ROUNDING_SIGNOFF_CHECKS=prerequisites \
-	    G150_SIGNOFF_CHECKS=prerequisites EARLIER_CHECKS=prerequisites > build/signoff_stages_bad.log 2>&1; status=$$?; \
+	    G150_SIGNOFF_CHECKS=prerequisites BASE_SIGNOFF_CHECKS=prerequisites DRY_SIGNOFF_CHECKS=prerequisites \
+	    EARLIER_CHECKS=prerequisites > build/signoff_stages_bad.log 2>&1; status=$$?; \
 	log=build/signoff_stages_bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^signoff:   signoff 1.0: checks failed: prerequisites-short$$' $$log && \
-	   grep -q '^signoff: run-1.0 status 1,' $$log && grep -q '^signoff: run-1.2 status 1,' $$log && \
+	   grep -q '^signoff: run-1.0 status 1,' $$log && grep -q '^signoff: run-dry status 1,' $$log && \
 	   grep -q '^signoff: checks-1.1 status 0,' $$log && grep -q '^signoff: earlier status 0,' $$log && \
 	   grep -q '^signoff: FAIL' $$log; then \
 	    echo "signoff-stages-fails PASS (failed runs and check named, the other stages ran, status $$status)"; \
@@ -914,3 +941,4 @@ handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
 # ------------------------------------------------------------------------------
 include grade/g150/grade.mk
 include grade/g150_base/base.mk
+include eco/metal.mk
