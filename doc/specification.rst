@@ -1387,9 +1387,9 @@ that a later fix can be made in the metal layers alone. Its function is the
 grade's: the same RTL behaviour, the same ID value (version 0x02), clk_dsp
 at 667 ps and every target of section 12, in the same outline, with the same
 pins, pin order and supply grid on M8 and M9, so that the DSP top swaps it
-in for release 1.2. It will be release 1.3 once it is signed off; until then
-it is work in progress, and sections 13.2 to 13.5 give its plan and the
-figures of its first trial.
+in for release 1.3 once it is signed off from a clean clone. Sections 13.2
+to 13.5 give the base, and sections 13.6 and 13.7 the metal-only ECO flow
+and the dry run that proves it.
 
 13.2 Version bits
 -----------------
@@ -1505,6 +1505,62 @@ placed-utilization band of the floorplan check (release 1.2 placed at
 flip-flops as ordinary sinks. Every target of the grade holds at every
 corner in both modes.
 
-Still to come, before the base is released: its whole sign-off with every
-project check, its views, hand-off set and datasheet with generated tables
-and figures, and the metal-only ECO flow with its dry run.
+13.6 Metal-only ECO flow
+------------------------
+
+A fix enters as a patch to the base's RTL with a change set that names the
+registers whose next state changes and the registers that are new. The
+flow (make dry-eco for the dry run) works on the base's routed database as
+follows:
+
+1. The patched copy is synthesized, and the fan-in cones of the named
+   registers are spliced into the base's synthesized netlist, which gives
+   the reference netlist that sign-off's equiv check compares the result
+   with. A version bit whose tie cell changed value is found by comparing
+   the two netlists.
+2. The cones are synthesized again onto the spare gates' functions alone
+   (AO32, AOI21, OAI21, NAND2, NOR2, INV, XOR2, XNOR2 and BUF).
+3. Each gate goes to the nearest free spare of its cell to the centre of
+   what it connects to, where the net that it drives counts three times, so
+   that a spare of x1 drives a short net. A start point's value is taken
+   from the nearest net of even parity in its buffer tree. A new register
+   takes a spare flip-flop of the domain of a base register on the same
+   clock net. A net of a spare gate that spans more than 40 um takes a
+   spare BUFx4. A cell with no free spare within 60 um stops the flow and
+   is reported (make dry-map-fails).
+4. On the database, the old driver of each changed register's D net is
+   disconnected and the new cone drives the net. Where that net also loads
+   other logic, the register's D pin gets a net of its own instead. The
+   replaced logic keeps its place, with its inputs tied to the nearest
+   cluster's tie-low cell and its outputs open. A version bit's loads move
+   onto the nearest spare tie cell of the new value. No cell is added,
+   removed, resized or moved, and the stage stops if one is.
+5. Every net whose pins changed loses its wiring and is routed in a scratch
+   session from the DEF, in which every other net is held as special wiring
+   with its own shapes. The changed nets' wiring is then spliced into the
+   patched DEF, so every other net keeps the base's wiring exactly, clock
+   nets included.
+6. The changed endpoints are timed at SS and FF after extraction. An
+   endpoint with less than 5 ps of hold at FF takes the nearest spare
+   HB1xp67 ahead of its D pin, in a second round from the base. A missed
+   setup has no spare to mend it and stops the flow.
+
+The result is judged by its own sign-off configuration
+(signoff/cdcs_dry_run.toml for the dry run). Its frozen table starts from
+the base's routed DEF and keeps the base layers (every cell in its place,
+fill included), the ports, pins, pin order and outline, and all that M8, V8
+and M9 carry. Its goals bound cells_added, cells_removed, cells_resized and
+cells_moved at 0, and the run records nets_rerouted.
+
+13.7 Dry run
+------------
+
+The dry run is no release. It makes one change in each clock domain and
+moves the version to 0x03 (*Deodar-CDCS Function Changes of the ECO Dry
+Run*): in hclk, DONE is set only once BUSY has fallen, through a new
+register that resets synchronously through spare gates; in clk_dsp, a new
+register holds back the write enables of the three work-buffer macros whose
+write-enable registers stand at the corners of the work-buffer channels,
+the most crowded place of the layout, in the first cycle after reset
+release. Its patched bench checks the new ID and DONE's timing. Its results
+are in the run record of dry run 01.

@@ -14,6 +14,23 @@ cdcs,setup_slack_ns,0.029983
 cdcs,synth_cells,97952
 cdcs,timed_endpoints,79820
 cdcs,wire_length_um,603741
+cdcs-dry-run,bench_bin0_error_lsb,0.000192
+cdcs-dry-run,bench_coef_error_lsb,1.40263
+cdcs-dry-run,bench_fade_step_cycles,128
+cdcs-dry-run,bench_update_cycles,11572
+cdcs-dry-run,cell_area_um2,16376
+cdcs-dry-run,core_area_um2,53610.1
+cdcs-dry-run,die_area_um2,55647.1
+cdcs-dry-run,excepted_endpoints,192
+cdcs-dry-run,exceptions,12
+cdcs-dry-run,hold_slack_ns,0.004128
+cdcs-dry-run,max_delays_ns,0.667
+cdcs-dry-run,period_ns,0.667
+cdcs-dry-run,power_mw,278.58
+cdcs-dry-run,setup_slack_ns,0.001229
+cdcs-dry-run,synth_cells,97984
+cdcs-dry-run,timed_endpoints,79824
+cdcs-dry-run,wire_length_um,612403
 cdcs-g150,bench_bin0_error_lsb,0.000192
 cdcs-g150,bench_coef_error_lsb,1.40263
 cdcs-g150,bench_fade_step_cycles,128

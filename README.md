@@ -183,10 +183,13 @@ at FF than revision 1.1's (datasheet, section 5).
 
 Release 1.3 is to be the next base of the 1.50 GHz grade, with spare cells
 so that a later fix can be made in the metal layers alone, and a metal-only
-ECO flow proved by a dry run (specification, section 13). It is not
-released: what stands is its plan, its copy and flow, its spare stage and
-reach check, its sign-off configuration and a first trial; its sign-off,
-the ECO flow and the dry run are open (see "Open").
+ECO flow proved by a dry run (specification, section 13). The base is
+signed off and every project check passes on it, and the dry run is signed
+off too, both in the working tree (`runs/base_signoff_01.rst`,
+`runs/dry_run_01.rst`, files of commit f8243cb). It is not released yet:
+`make signoff` from a clean clone with all five configurations, the base's
+release run, its checksum and manifest in the guards and the tag are open
+(see "Open").
 
 The base lives in `grade/g150_base/`: `make base-copy` copies the grade's
 copy into `build/g150_base/src` and applies the base's two patches (the ID
@@ -195,9 +198,7 @@ and the hook that lays the spare clusters in the detailed placement stage),
 and the copy's flow runs with `BLOCK=grade/g150_base`. Nothing of it is read
 by release 1.0's rules or by the copies of revision 1.1 and the grade, and
 the three earlier layouts and hand-off sets stay byte-identical to their
-recorded checksums and manifests: release 1.2's were recorded from a
-rebuild of v1.2 before any change (`runs/rebuild_1_2.rst`) and joined
-`make layout-checksums` and `make handoff-manifests`.
+recorded checksums and manifests.
 
 Each cluster holds two spare flip-flops, two AO32 (one for each flop's hold
 and reset), AOI21, OAI21, NAND2, NOR2, two inverters, XOR2, XNOR2, a BUFx4,
@@ -205,29 +206,60 @@ two delay cells (two more near the macros) and a tie-high and a tie-low
 cell; the mix follows the grade's netlist by function (specification,
 section 13.3). There is no spare clock gate. The clk_dsp clusters stand on
 a 21 um grid, moved off the macros and out of the crowded channel columns;
-hclk clusters stand in the AHB-Lite region. Base trial 01
-(`runs/base_trial_01.rst`, the flow's reports and the project's checks, no
-sign-off run yet) placed 115 clk_dsp and 4 hclk clusters, 2,133 cells and
-244.1 um2, 1.49% of the cell area, and every register has a spare flip-flop
-of its own domain within 21.3 um (clk_dsp, 95th percentile 16.8 um) and
-16.8 um (hclk); each version bit has a spare tie cell of the other value
-within 10.5 um. The base routed with no router violation, setup +4.7 ps at
-SS and hold +6.1 ps at FF after the flow's repairs (release 1.2: +20.9 and
-+5.1 ps at sign-off), at 63.06% placed utilization (62.57%) and 141 gcell
-edges over the router's reserve (97).
+hclk clusters stand in the AHB-Lite region. The base has 115 clk_dsp and 4
+hclk clusters, 2,133 cells and 244.1 um2, 1.49% of the cell area. Every
+register has a spare flip-flop of its own domain within 21.3 um (clk_dsp,
+95th percentile 16.8 um) and 16.8 um (hclk), and each version bit a spare
+tie cell of the other value within 10.5 um (`make base-reach`, base checks
+01).
 
+The base against release 1.2 (base sign-off 01 and base checks 01 against
+1.2's recorded sign-off figures and grade route 02):
+
+| Figure | Base | Release 1.2 |
+|---|---|---|
+| Setup / hold slack, worst corner and mode | +1.5 / +4.2 ps | +20.9 / +5.1 ps |
+| Power at TT on the workload | 278.6 mW | 278.0 mW |
+| Static drop VDD / VSS at TT (limit 3%) | 1.75% / 2.27% | 1.60% / 1.51% |
+| Standard-cell area, placed utilization | 16,376.0 um2, 63.06% | 16,261.3 um2, 62.57% |
+| Hold buffers, SLVT share | 0.77%, 7.88% | 1.21%, 14.00% |
+| gcell edges over the router's reserve | 141 (base trial 01) | 97 |
+| clk_dsp insertion / skew, SS and FF | 314.9 / 24.4, 216.9 / 18.7 ps | 337.9 / 24.1, 234.1 / 25.1 ps |
+| Macro offsets, least margin to the plan, SS / FF | 4.6 / 0.2 ps | 3.3 / 8.7 ps |
+
+The base's datasheet is `doc/integration_g150_base.rst`, with its tables
+and its drop, power and clock figures generated from base sign-off 01.
+
+The metal-only ECO flow is `eco/metal.mk` (specification, section 13.6). It
+synthesizes the patched copy, splices the changed cones into the base's
+netlist as the reference, maps them by synthesis onto the spare gates'
+functions and then onto the nearest free spares, edits the routed database
+with no cell added, removed, resized or moved, routes only the nets whose
+pins changed with every other wire held, and mends hold with spare delay
+buffers. The dry run (`eco/dry_run/`) sets DONE only once BUSY has fallen
+(hclk), guards the write enables of the three work-buffer macros whose
+registers stand at the crowded channel corners (clk_dsp) and moves the
+version to 0x03. It took 21 spares (2 flip-flops, 17 gates, a tie cell and
+a delay buffer), rerouted 54 nets and left every clock wire as it was; dry
+sign-off 02 ended in SIGNOFF PASS with cells added, removed, resized and
+moved all 0, setup +1.2 ps and hold +4.1 ps, and the four-state, reset,
+scan and skew-plan checks passed on its layout (`runs/dry_run_01.rst`).
+
+![Routed layout of the base](doc/images/routed_1_3_base.png)
 ![Spare clusters of the base](doc/images/spares_1_3_base.png)
 
-The spare clusters of base trial 01 over the die (blue clk_dsp, red hclk;
-grey the macros; orange the crowded columns, which hold none).
+The base's routed layout, and its spare clusters over the die (blue
+clk_dsp, red hclk; grey the macros; orange the crowded columns, which hold
+none).
 
 ## Status
 
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
 1.1"), and its 1.50 GHz grade as 1.2 (see "Release 1.2"); release 1.3, the
 grade's ECO-ready base, is in progress (see "Release 1.3"). The figures of
-this README come from the runs that each names; the latest, sign-off 08,
-is of commit 5560663. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+this README come from the runs that each names; the latest, base sign-off
+01 and dry run 01, are of the working tree at commit f8243cb, and sign-off
+08 is of commit 5560663. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
@@ -407,22 +439,24 @@ resets and scan.
   after it change only the spare tie nets' names, whose base flow and reach
   check (`make base-ci`) passed on their own, and the documents.
 * Release 1.3, the ECO-ready base, is in progress (specification, section
-  13; `runs/base_trial_01.rst`). Open: the base's whole sign-off run and its
-  project checks but skew, hold area, SLVT share and the floorplan check
-  (four-state reset, gate rule, reset alignment, scan shift, routed
-  equivalence), its views, hand-off set and datasheet (a probe of sign-off's
-  design, structure and equiv checks passed on base trial 01's layout once
-  the tie nets were renamed, `runs/base_trial_01.rst`); the spares take 1.49% of the cell area against the planned 1%,
-  and cost 16 ps of setup after the repair in base trial 01; the metal-only
-  ECO flow in `eco/` (mapping cones onto spares, routing only the changed
-  nets with every other wire held, hold repair with spare delay cells) and
-  its configuration; the dry run with one change in each clock domain and
-  the version at 0x03, with its model and bench patches; the base and dry
-  run in `make signoff` and their flows in CI; and the release itself. The
-  delay of a spare on a net of the reach's length is not yet timed.
-* `make signoff` runs three configurations today; with the base and the
-  dry run its time is estimated at about 150 minutes (`runs/signoff_08.rst`),
-  not measured.
+  13). Open: `make signoff` from a clean clone with the base and the dry run
+  in it (its stages are in place, its time of about 150 minutes is an
+  estimate), the base's release run, its routed DEF checksum and hand-off
+  manifest in the guards, a row in the review table and the tag v1.3. The
+  base's own weaknesses (`runs/base_signoff_01.rst`): setup at SS is +1.5
+  ps against +20.9 ps for release 1.2, the worst VSS drop is 2.27% (the
+  top's grid has 0.73% of the 3% left, against 1.49% with 1.2), the latest
+  macro clock at FF is 0.2 ps inside the skew plan, and the spares take
+  1.49% of the cell area against the planned 1%. The dry run's write guard
+  cannot be seen at the ports, and its DONE comes two to three hclk cycles
+  later than the base's (`runs/dry_run_01.rst`). The unit benches in
+  `tb/unit/` are run by no make target. In the copies of revision 1.1, the
+  grade and the base, `periph_ahb_regs` still expects ID 0xCDC50104 and
+  `arith_tb` fails on the old rounding's vectors; the dry run's bench patch
+  brings `periph_ahb_regs` and `periph_handshake` to its own RTL.
+* `make signoff` now runs five configurations; sign-off 08, with three,
+  took 86.3 minutes, and with the base and the dry run it is estimated at
+  about 150 minutes, not measured.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -455,8 +489,8 @@ ImageMagick (`convert`) as well.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, and `g150-ci` |
-| `make signoff` | The prerequisites, then every release rebuilt from a clean checkout and signed off, in two phases: first the flows of 1.0 and the grade, revision 1.1's ECO, each configuration's project checks, views and hand-off set, and the checksums and manifests of all three layouts, two stages at a time; then the three whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
+| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `dry-ci` |
+| `make signoff` | The prerequisites, then every configuration rebuilt from a clean checkout and signed off (1.0, 1.1, 1.2, the base and the dry run), in two phases: first the flows of 1.0, the grade and the base, revision 1.1's ECO and the dry run's, each configuration's project checks, views and hand-off set, and the checksums and manifests of the three released layouts, two stages at a time; then the five whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
 | `make signoff-newest` | The newest release alone: `make g150-signoff` (the grade's whole sign-off, feed points, checks, views and hand-off set) and the checksums and manifests of all three layouts. It rebuilds the layouts and hand-off sets of 1.0 and 1.1 for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0` and `make rounding-signoff`, or `make signoff`, run those |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
@@ -485,8 +519,12 @@ ImageMagick (`convert`) as well.
 | `make g150-integration-tables RUN=NAME`, `make g150-picture` | The grade's datasheet tables (`doc/g150/integration_tables.rst`) and its layout picture |
 | `make g150-datasheet-figures RUN=NAME` | The grade datasheet's drop, power and clock figures (`doc/g150/datasheet_figures.rst`) from the grade's whole sign-off run, its skew report and revision 1.1's sign-off run (`datasheet-figures-fails` sees the generator reject seven damaged inputs) |
 | `make base-place`, `make base-route` | Release 1.3 in progress: the base's copy in `build/g150_base/src` and its flow with the spare clusters, to placement or to GDS, with `BLOCK=grade/g150_base` |
-| `make base-reach`, `make base-mix`, `make base-picture` | The spares' count, area, share and reach (`base-reach-fails` sees it reject a layout with a cluster taken out), the grade's cells by function, and the base's pictures |
-| `make base-ci` | The base's part of `make ci`: its flow to GDS and the spares' reach with its failing input |
+| `make base-reach`, `make base-mix`, `make base-picture` | The spares' count, area, share and reach on the routed layout (`base-reach-fails` sees it reject a layout with a cluster taken out), the grade's cells by function, and the base's pictures |
+| `make base-signoff` | The whole sign-off of `signoff/cdcs_g150_base.toml`, then the feed points (`base-sources`), every project check, the views and the hand-off set (`base-checks`), the skew plan against the grade's (`base-skew-plan`) and the spares' reach |
+| `make base-integration-tables RUN=NAME`, `make base-datasheet-figures RUN=NAME` | The base datasheet's tables and its drop, power and clock figures (`doc/g150_base/`) |
+| `make base-ci` | The base's part of `make ci`: sign-off's function checks, its flow to GDS and the spares' reach with its failing input |
+| `make dry-eco`, `make dry-checks` | The dry run: its patched copy and synthesis, the reference and cones (`dry-splice`), the metal-only ECO on the base's routed layout in `build/dry_run/eco/`, then its cells and clock wiring against the base (`dry-compare`), four-state, reset, scan and skew-plan checks |
+| `make dry-ci` | The dry run's part of `make ci`: sign-off's function checks, the ECO, the comparison with the base, and the failing inputs of the mapping (`dry-map-fails`, every spare out of reach) and of the wiring splice (`route-changed-fails`) |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
@@ -521,5 +559,5 @@ running beside it.
 The documents are `doc/specification.rst` (the specification),
 `doc/interface.rst` (ports, registers and protocols), `doc/integration.rst`
 (the datasheet for the DSP top), `doc/integration_g150.rst` (the 1.50 GHz
-grade's datasheet), `doc/skew_plan.rst` (scheduled clock
+grade's datasheet), `doc/integration_g150_base.rst` (the base's datasheet), `doc/skew_plan.rst` (scheduled clock
 offsets and their achieved values) and `doc/design_review.rst`.
