@@ -433,11 +433,9 @@ resets and scan.
   sign-off 03 and revision sign-off 05). The grade's hand-off manifest names the main tree's
   commit, as revision 1.1's does. The grade carries the mutant survivors of
   revision 1.1, answered as above, and no bench patch of its own.
-* CI (`.ci/run`, empty HOME) on a clean clone of commit ffa5806 passed in
-  84.5 minutes, with a base route and a small sign-off probe beside it for
-  its first 25 minutes; its time alone has not been measured. The commits
-  after it change only the spare tie nets' names, whose base flow and reach
-  check (`make base-ci`) passed on their own, and the documents.
+* CI (`.ci/run`, empty HOME) on a clean clone of commit 8fe36ce passed in
+  109.9 minutes with nothing beside it, under the bound of about 120
+  minutes; the commit after it changes only this README.
 * Release 1.3, the ECO-ready base, is in progress (specification, section
   13). Open: `make signoff` from a clean clone with the base and the dry run
   in it (its stages are in place, its time of about 150 minutes is an
@@ -543,9 +541,14 @@ manifests of the earlier layouts (about 25 minutes of sign-off run after
 the flows), and leaves out the sign-off runs, checks and proofs of 1.0 and
 1.1.
 
-`make ci` from a clean clone of commit ffa5806 (the base's flow and the
-new failing inputs included) took 84.5 minutes and passed, with a base
-route and a sign-off probe beside it for its first 25 minutes. `make ci`
+`make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
+commit 8fe36ce, with the base's and the dry run's function checks and flows
+included, took 109.9 minutes (6,593 s) and passed, with nothing beside it
+but editing. Its base and dry-run layouts came out byte-identical to those
+of base sign-off 01 and dry run 01 (routed DEF MD5 c02d3ef7 for the base,
+d50fb079 for the dry run). `make ci` from a clean clone of commit ffa5806
+took 84.5 minutes and passed, with a base route and a sign-off probe beside
+it for its first 25 minutes. `make ci`
 (through `.ci/run`, with an empty HOME) from a clean clone of
 commit 9b1337b (revision 1.1 and the 1.50 GHz grade included) took 106.0
 minutes on this machine at the pinned thread counts and passed, with the
