@@ -480,7 +480,7 @@ endef
 #              configuration's project checks, and views and hand-off set
 #              where it has them                           (after its layout)
 #   earlier    checksums of the routed DEFs and the hand-off manifests
-#              of 1.0, 1.1 and 1.2                         (after the checks)
+#              of 1.0, 1.1, 1.2 and the base               (after the checks)
 #   run-1.0    sign-off of signoff/cdcs.toml               (after phase 1)
 #   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after run-1.0)
 #   run-1.2    sign-off of signoff/cdcs_g150.toml          (after run-1.1)
@@ -582,7 +582,8 @@ signoff-stage-checks-base: signoff-stage-flow-base signoff-stage-checks-1.2
 signoff-stage-checks-dry: signoff-stage-eco-dry signoff-stage-checks-base
 	$(call stage,checks-dry,eco-dry checks-base,$(call run_checks,signoff dry run,$(DRY_SIGNOFF_CHECKS)))
 
-signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2
+signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2 \
+                       signoff-stage-checks-base
 	$(call stage,earlier,,$(call run_checks,earlier layouts,$(EARLIER_CHECKS)))
 
 # Each stage's status and time, each run's verdict and each failed check.
@@ -873,11 +874,12 @@ include eco/rounding.mk
 # ------------------------------------------------------------------------------
 # Layouts of the earlier releases
 # ------------------------------------------------------------------------------
-# Release 1.0's routed DEF, revision 1.1's ECO DEF and the grade's routed DEF
-# must stay byte for byte those of sign-off 06, revision sign-off 03 and a
-# rebuild of v1.2 (runs/layout_checksums.md5). Each DEF with one coordinate
-# changed must fail the comparison. grade.mk adds the grade's layout to the
-# prerequisites.
+# Release 1.0's routed DEF, revision 1.1's ECO DEF, the grade's routed DEF
+# and the base's routed DEF must stay byte for byte those of sign-off 06,
+# revision sign-off 03, a rebuild of v1.2 and base sign-off 01
+# (runs/layout_checksums.md5). Each DEF with one coordinate changed must fail
+# the comparison. grade.mk and base.mk add the grade's and the base's layouts
+# to the prerequisites.
 .PHONY: layout-checksums layout-checksums-fails
 layout-checksums: $(ROUTE)/final.gds $(REV_ECO)/final.gds
 	@md5sum -c runs/layout_checksums.md5
@@ -895,14 +897,15 @@ layout-checksums-fails: $(ROUTE)/final.gds $(REV_ECO)/final.gds
 	        echo "layout-checksums rejects $$def with a changed die:"; grep FAILED build/checksums_bad/$$n/check.log; \
 	    fi; \
 	done < runs/layout_checksums.md5; \
-	test $$n -eq 3 || { echo "layout-checksums-fails: expected 3 recorded DEFs, read $$n"; status=1; }; \
+	test $$n -eq 4 || { echo "layout-checksums-fails: expected 4 recorded DEFs, read $$n"; status=1; }; \
 	exit $$status
 
-# The hand-off sets of all three must hold the files of the recorded
+# The hand-off sets of all four must hold the files of the recorded
 # manifests, byte for byte (runs/handoff_1_0.manifest and
 # runs/handoff_1_1.manifest, written by flow/manifest.py in a rebuild of
-# v1.1, and runs/handoff_1_2.manifest from a rebuild of v1.2). For each, a
-# manifest with one file's checksum changed and a GDS with one coordinate
+# v1.1, runs/handoff_1_2.manifest from a rebuild of v1.2, and
+# runs/handoff_1_3.manifest from base checks 01). For 1.0, 1.2 and the base,
+# a manifest with one file's checksum changed and a GDS with one coordinate
 # moved must fail the comparison.
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:
@@ -910,6 +913,7 @@ handoff-manifests:
 	python3 flow/compare_manifests.py runs/handoff_1_0.manifest $(HANDOFF)/MANIFEST "release 1.0" || status=1; \
 	python3 flow/compare_manifests.py runs/handoff_1_1.manifest $(REV_HANDOFF)/MANIFEST "revision 1.1" || status=1; \
 	python3 flow/compare_manifests.py runs/handoff_1_2.manifest $(G150_SRC)/build/handoff/MANIFEST "release 1.2" || status=1; \
+	python3 flow/compare_manifests.py $(BASE_MANIFEST) $(BASE_SRC)/build/handoff/MANIFEST "release 1.3" || status=1; \
 	exit $$status
 
 # $(1) recorded manifest, $(2) that layout's GDS, $(3) folder
@@ -935,6 +939,7 @@ handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
 	@rm -rf build/manifests_bad
 	$(call manifest_fails,runs/handoff_1_0.manifest,$(HANDOFF)/gds/cdcs.gds,build/manifests_bad/1_0)
 	$(call manifest_fails,runs/handoff_1_2.manifest,$(G150_ROUTE)/final.gds,build/manifests_bad/1_2)
+	$(call manifest_fails,$(BASE_MANIFEST),$(BASE_ROUTE)/final.gds,build/manifests_bad/1_3)
 
 # ------------------------------------------------------------------------------
 # The 1.50 GHz grade

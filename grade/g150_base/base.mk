@@ -159,6 +159,23 @@ base-signoff: base-route
 	$(MAKE) --no-print-directory -k $(BASE_SIGNOFF_CHECKS) BASE_REACH_DEF=$(BASE_ROUTE)/final.def || status=1; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Guards of release 1.3
+# ------------------------------------------------------------------------------
+# The base's routed DEF is the fourth line of runs/layout_checksums.md5, and
+# its hand-off set must hold the files of runs/handoff_1_3.manifest. The
+# failing inputs read its DEF and GDS too; handoff-manifests compares the
+# manifest.
+BASE_MANIFEST := runs/handoff_1_3.manifest
+
+layout-checksums layout-checksums-fails handoff-manifests-fails: base-route
+
+# The base's release run: the release bars, with nothing open, on the layout
+# that base-route built, in a folder of its own.
+.PHONY: base-release
+base-release: base-route
+	$(SIGNOFF_RUN) signoff/cdcs_g150_base.toml --release --out build/signoff/cdcs_g150_base_release
+
 # doc/g150_base/datasheet_figures.rst is committed: the base's drop, power
 # and clock figures from its whole sign-off run.
 base-datasheet-figures:
