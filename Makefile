@@ -422,7 +422,7 @@ integration-tables-fails: views
 # ------------------------------------------------------------------------------
 .PHONY: ci model-test function
 
-ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate reset-sync reset-sync-fails scan-sim \
+ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate unit-benches unit-benches-fails reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
     rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails base-ci \
     dry-ci
@@ -680,6 +680,63 @@ equivalence: $(EQ_REFERENCE)/ref.v $(EQ_RUN)/in/net.v $(EQ_RUN)/job.yaml
 equivalence-fails: $(EQ_REFERENCE)/ref.v $(EQ_DAMAGED)/in/net.v $(EQ_DAMAGED)/job.yaml
 	@$(call eq_check,$(EQ_DAMAGED)); \
 	if [ $$status -ne 1 ]; then echo "the damaged netlist was not proved different"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+# The six benches of tb/unit, each on its own top, run in UNIT_ROOT (the main
+# tree, or a copy such as build/g150_base/src), which also holds the vectors
+# and cases that they read. Every bench runs even after one has failed; a
+# bench passes when the simulator ends with status 0 and prints BENCH PASS.
+# The periph benches take their sources from their own lists in tb/unit.
+UNIT_ROOT    ?= .
+UNIT_OUT     ?= build/verif/unit
+UNIT_BENCHES := arith_tb engine_tb periph_ahb_regs periph_handshake periph_crossfade periph_fourstate
+UNIT_SRC_arith_tb  := rtl/cdcs_pkg.sv rtl/cdcs_sincos.sv rtl/cdcs_butterfly.sv tb/unit/arith_tb.sv
+UNIT_SRC_engine_tb := rtl/cdcs_pkg.sv tb/models/fakeram_256x128.sv rtl/cdcs_sram_256x128.sv \
+                      rtl/cdcs_work_memory.sv rtl/cdcs_sincos.sv rtl/cdcs_butterfly.sv rtl/cdcs_lane.sv \
+                      rtl/cdcs_seed.sv rtl/cdcs_sequencer.sv tb/unit/engine_tb.sv
+
+# $(1) benches, $(2) root, $(3) output folder (absolute)
+define unit_benches
+	@rm -rf $(3) && mkdir -p $(3)
+	@status=0; passed=0; \
+	for bench in $(1); do \
+	    case $$bench in \
+	        arith_tb) sources="$(UNIT_SRC_arith_tb)" ;; \
+	        engine_tb) sources="$(UNIT_SRC_engine_tb)" ;; \
+	        *) test -f $(2)/tb/unit/$$bench.f || { echo "unit $$bench FAIL: no $(2)/tb/unit/$$bench.f"; status=1; continue; }; \
+	           sources=$$(grep -v -e '^//' -e '^--' -e '^ *$$' $(2)/tb/unit/$$bench.f) ;; \
+	    esac; \
+	    if ( cd $(2) && $(call simulate,$$bench) $$sources ) > $(3)/$$bench.log 2>&1 && \
+	       grep -q '^BENCH PASS' $(3)/$$bench.log; then \
+	        echo "unit $$bench PASS"; passed=$$((passed + 1)); \
+	    else \
+	        grep -m 5 -E 'BENCH FAIL|ERROR|error|mismatch' $(3)/$$bench.log; \
+	        echo "unit $$bench FAIL, log in $(3)/$$bench.log"; status=1; \
+	    fi; \
+	done; \
+	echo "unit-benches: $$passed of $(words $(1)) passed in $(2)"; \
+	exit $$status
+endef
+
+.PHONY: unit-benches unit-benches-fails
+unit-benches:
+	$(call unit_benches,$(UNIT_BENCHES),$(UNIT_ROOT),$(abspath $(UNIT_OUT)))
+
+# A register block whose ID reads version 0x7f must fail periph_ahb_regs.
+unit-benches-fails:
+	@rm -rf build/unit_bad && mkdir -p build/unit_bad/rtl build/unit_bad/tb/unit
+	@cp rtl/*.sv build/unit_bad/rtl/ && cp tb/unit/periph_ahb_regs.* build/unit_bad/tb/unit/
+	@sed -i "s/{16'hCDC5, 8'h01, 8'(LANES)}/{16'hCDC5, 8'h7f, 8'(LANES)}/" build/unit_bad/rtl/cdcs_ahb_regs.sv
+	@grep -q "8'h7f" build/unit_bad/rtl/cdcs_ahb_regs.sv || { echo "unit-benches-fails: the ID was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-benches UNIT_BENCHES=periph_ahb_regs UNIT_ROOT=build/unit_bad \
+	        UNIT_OUT=build/unit_bad/out > build/unit_bad/check.log 2>&1; then \
+	    echo "unit-benches-fails FAIL: periph_ahb_regs passed an ID of version 0x7f"; exit 1; \
+	fi; \
+	grep -q '^unit periph_ahb_regs FAIL' build/unit_bad/check.log || \
+	    { echo "unit-benches-fails FAIL: no failed bench named"; cat build/unit_bad/check.log; exit 1; }; \
+	echo "unit-benches-fails PASS (periph_ahb_regs rejects version 0x7f)"
 
 # ------------------------------------------------------------------------------
 # Four-state simulation

@@ -23,7 +23,8 @@ revision 1.1. Its faults were settled in the ECO's scripts before the ECO
 ran, and of them only the moved clock wire was also seen, on a first trial
 that repaired after routing. DR-25 comes from a reading of the plan of the
 1.50 GHz grade (release 1.2), with two faults found while it was carried
-out.
+out. DR-26 comes from a reading of the plan of release 1.3, the ECO-ready
+base, with four faults found while it was carried out.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +370,48 @@ out.
        goal; grade sign-off 01's sdc and slack checks at 667 ps and the
        grade's views (make g150-checks), which failed on scan_out[1] before
        the buffer (grade route 01)
+   * - DR-26
+     - The ECO-ready base of the 1.50 GHz grade (release 1.3), with spare
+       cells, and a metal-only ECO flow proved by a dry run. A reading of
+       the plan found five faults: a dry run whose ID and DONE changes fail
+       the locked bench, and a judged set that leaves out the reset,
+       crossing and RTL checks that its cones can break; a spare clock gate
+       that the held clock wires cannot connect, no spare gates for a
+       flip-flop's recirculation or reset, and no spares to mend hold;
+       guards on release 1.2's DEF and hand-off set that were never
+       recorded; a cell-area budget that counts the spares twice; and
+       clusters in the channel corners that are already over the router's
+       reserve. Carrying the plan out found four more: the skew plan's
+       comparison took a row whose label holds a sink count as a new row
+       once the spare flip-flops joined the hclk tree; a new cone that takes
+       over a register's D net also took the logic that shares it; a spare
+       gate drove 23.3 fF on a 62 um net against its 23.04 fF limit; and a
+       version tie cell left with no load counts as a removed cell.
+     - medium
+     - The dry run has its own model and bench patches, which change only
+       the ID value and DONE's timing, and is judged by the whole run of its
+       configuration and by the four-state, reset, scan and skew-plan checks
+       on its layout (specification, section 13.7). Each cluster has no
+       clock gate, one AO32 for each of its two spare flip-flops'
+       recirculation and reset, and four delay cells near the macros, two
+       elsewhere (section 13.3). Release 1.2's routed DEF and hand-off set
+       were recorded from a clean rebuild of v1.2 before any grade file
+       changed. The floorplan keeps the logic's budget of 15,930 um2 and
+       the spares are judged at placement (section 13.5). The clusters are
+       moved off the crowded channel columns (section 13.4). The skew plan
+       matches a row whatever its count. A D net that loads other logic
+       stays with it, and the register's D pin gets a net of its own. Spare
+       gates are placed with their output net weighted three times, and a
+       net over 40 um takes a spare BUFx4. A replaced tie cell keeps its net
+       with no load.
+     - dry sign-off 02 (SIGNOFF PASS, bench, equiv, rtl, crossings) and make
+       dry-checks; base sign-off 01's clock_tree and electrical checks and
+       the dry run's hold repair by a spare delay cell (dry run 01); make
+       layout-checksums and make handoff-manifests in make signoff
+       (layout-checksums-fails and handoff-manifests-fails in CI);
+       make check-floorplan on the base (63.06% placed, base checks 01);
+       make base-reach and base-reach-fails (a cluster removed); make
+       base-skew-plan (base checks 01, 64 figures); dry sign-off 01, which
+       failed equiv and rtl on the shared D net, electrical on the 23.3 fF
+       and goals on the removed tie cell, and dry sign-off 02, which passed
+       after the fixes

@@ -1454,8 +1454,11 @@ OR, NAND and NOR gates and 3,734 AOI and OAI gates. A cluster holds:
 
 Sizes are x1 or x2, not the smallest xp sizes, which synthesis bars, so
 that a spare drives a net of the reach's length (24 um) without a buffer;
-the delay cell HB1xp67 is the one xp size. The delay of a spare on such a
-net is not yet measured; the dry run of the metal-only ECO will time it.
+the delay cell HB1xp67 is the one xp size. The dry run of the metal-only
+ECO timed the spares it took (section 13.7): spare AOI21x1 gates driving
+nets of 11 to 24 um into the write-enable registers in the crowded columns
+left at least +113.1 ps of setup at SS, and a spare gate's net of 53 um
+took a spare BUFx4.
 
 There is no spare clock gate: its clock pin would have to join a clock net
 in a metal change, and the flow holds every clock wire. A spare flop that

@@ -487,8 +487,8 @@ ImageMagick (`convert`) as well.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `dry-ci` |
-| `make signoff` | The prerequisites, then every configuration rebuilt from a clean checkout and signed off (1.0, 1.1, 1.2, the base and the dry run), in two phases: first the flows of 1.0, the grade and the base, revision 1.1's ECO and the dry run's, each configuration's project checks, views and hand-off set, and the checksums and manifests of the three released layouts, two stages at a time; then the five whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
+| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the unit benches and their failing input, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `dry-ci` |
+| `make signoff` | The prerequisites, then every configuration rebuilt from a clean checkout and signed off (1.0, 1.1, 1.2, the base and the dry run), in two phases: first the flows of 1.0, the grade and the base, revision 1.1's ECO and the dry run's, each configuration's project checks, views and hand-off set, and the checksums and manifests of the four released layouts, two stages at a time; then the five whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
 | `make signoff-newest` | The newest release alone: `make g150-signoff` (the grade's whole sign-off, feed points, checks, views and hand-off set) and the checksums and manifests of all three layouts. It rebuilds the layouts and hand-off sets of 1.0 and 1.1 for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0` and `make rounding-signoff`, or `make signoff`, run those |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
@@ -496,6 +496,7 @@ ImageMagick (`convert`) as well.
 | `make skew-report hold-area vt-share` | The skew plan, hold-buffer and SLVT checks on the routed layout |
 | `make equivalence` | Equivalence of the placed netlist with the RTL (`EQ_DB` names another database) |
 | `make fourstate scan-sim` | Four-state reset simulation, scan shift through every chain |
+| `make unit-benches` | The six unit benches of `tb/unit/`, each on its own, in the main tree or in the copy that `UNIT_ROOT` names (`unit-benches-fails` sees periph_ahb_regs reject an ID of version 0x7f) |
 | `make gate-rule` | The lanes clock stops between syntheses and the cross-fade clock between fades, by probes on the gated clocks (`gate-rule-fails` sees it reject either gate held open) |
 | `make bench-hold-fails` | The workload run fails on the RTL with the cross-fade clock gate held open |
 | `make mutant-compare` | Every output at every clock edge of the bench runs, the design against a copy with the lanes clock gate held open (`mutant-compare-fails` sees the open cross-fade gate show) |
@@ -509,8 +510,8 @@ ImageMagick (`convert`) as well.
 | `make rounding-compare` | Cells added, removed, resized and moved, nets rerouted, and the clock nets' wiring against release 1.0's (fails if a clock wire moved) |
 | `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
-| `make layout-checksums` | Release 1.0's routed DEF, revision 1.1's ECO DEF and release 1.2's routed DEF against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected) |
-| `make handoff-manifests` | The three hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0 and 1.2) |
+| `make layout-checksums` | Release 1.0's routed DEF, revision 1.1's ECO DEF, release 1.2's routed DEF and the base's routed DEF against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected) |
+| `make handoff-manifests` | The four hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2) and from the base's checks, the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0, 1.2 and the base) |
 | `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
 | `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
 | `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
@@ -520,6 +521,7 @@ ImageMagick (`convert`) as well.
 | `make base-reach`, `make base-mix`, `make base-picture` | The spares' count, area, share and reach on the routed layout (`base-reach-fails` sees it reject a layout with a cluster taken out), the grade's cells by function, and the base's pictures |
 | `make base-signoff` | The whole sign-off of `signoff/cdcs_g150_base.toml`, then the feed points (`base-sources`), every project check, the views and the hand-off set (`base-checks`), the skew plan against the grade's (`base-skew-plan`) and the spares' reach |
 | `make base-integration-tables RUN=NAME`, `make base-datasheet-figures RUN=NAME` | The base datasheet's tables and its drop, power and clock figures (`doc/g150_base/`) |
+| `make base-release` | The base's release run (`--release`) on the layout of `make base-route`, in `build/signoff/cdcs_g150_base_release` |
 | `make base-ci` | The base's part of `make ci`: sign-off's function checks, its flow to GDS and the spares' reach with its failing input |
 | `make dry-eco`, `make dry-checks` | The dry run: its patched copy and synthesis, the reference and cones (`dry-splice`), the metal-only ECO on the base's routed layout in `build/dry_run/eco/`, then its cells and clock wiring against the base (`dry-compare`), four-state, reset, scan and skew-plan checks |
 | `make dry-ci` | The dry run's part of `make ci`: sign-off's function checks, the ECO, the comparison with the base, and the failing inputs of the mapping (`dry-map-fails`, every spare out of reach) and of the wiring splice (`route-changed-fails`) |
