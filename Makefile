@@ -37,10 +37,15 @@ all: report check-floorplan
 # ------------------------------------------------------------------------------
 # A stamp holds the md5 sums of a stage's inputs and is rewritten only when
 # they change, so a stage reruns on new content and never on a new date.
+# Stages of make signoff that run side by side check the same stamps, so
+# each call writes the new sums under a name of its own (its process number)
+# and renames it over the stamp in one step: with one shared name, a call
+# once compared a file that another was still writing, took the stamp for
+# changed and rebuilt revision 1.1's copy under the other stages.
 $(STAMPS)/%.md5: FORCE
 	@mkdir -p $(STAMPS)
-	@{ md5sum $(INPUTS_$*); echo "$(VALUES_$*)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { md5sum $(INPUTS_$*); echo "$(VALUES_$*)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS_synth     = $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(BLOCK_FILES)
 VALUES_synth     = LANES=$(LANES) THREADS=$(THREADS)

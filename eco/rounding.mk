@@ -5,7 +5,7 @@
 REV          := build/rounding
 REV_SRC      := $(REV)/src
 REV_PATCHES  := $(sort $(wildcard eco/rounding/*.patch))
-REV_TRACKED   = $(filter-out build/%,$(shell git ls-files --cached --others --exclude-standard))
+REV_TRACKED   = $(filter-out build build/%,$(shell git ls-files --cached --others --exclude-standard))
 
 .PHONY: rounding-copy
 
