@@ -627,12 +627,12 @@ signoff-stages-fails:
 	    echo "signoff-stages-fails FAIL (status $$status), log in $$log"; exit 1; \
 	fi
 
-# The newest release alone: the grade's whole sign-off and checks, then the
+# The newest release alone: the base's whole sign-off and checks, then the
 # earlier layouts and their hand-off sets, built but not signed off, against
 # their checksums and manifests.
 signoff-newest: prerequisites
-	@$(MAKE) --no-print-directory -k g150-signoff; status=$$?; \
-	$(MAKE) --no-print-directory -k handoff rounding-handoff || status=1; \
+	@$(MAKE) --no-print-directory -k base-signoff; status=$$?; \
+	$(MAKE) --no-print-directory -k handoff rounding-handoff g150-handoff || status=1; \
 	$(MAKE) --no-print-directory -k layout-checksums handoff-manifests || status=1; \
 	exit $$status
 
@@ -966,9 +966,9 @@ layout-checksums-fails: $(ROUTE)/final.gds $(REV_ECO)/final.gds
 # manifests, byte for byte (runs/handoff_1_0.manifest and
 # runs/handoff_1_1.manifest, written by flow/manifest.py in a rebuild of
 # v1.1, runs/handoff_1_2.manifest from a rebuild of v1.2, and
-# runs/handoff_1_3.manifest from base checks 01). For 1.0, 1.2 and the base,
-# a manifest with one file's checksum changed and a GDS with one coordinate
-# moved must fail the comparison.
+# runs/handoff_1_3.manifest from the clean build of sign-off 09). For 1.0,
+# 1.2 and the base, a manifest with one file's checksum changed and a GDS
+# with one coordinate moved must fail the comparison.
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:
 	@status=0; \

@@ -9,7 +9,7 @@ Deodar-CDCS Integration Datasheet, ECO-Ready Base of the 1.50 GHz Grade
 1. Design
 =========
 
-The ECO-ready base of the 1.50 GHz grade (block ``cdcs``, to be release 1.3)
+The ECO-ready base of the 1.50 GHz grade (block ``cdcs``, release 1.3)
 is the grade's function with spare-cell clusters over the standard-cell
 area and the ID register's version bits on tie cells of their own
 (*Deodar-CDCS Specification*, section 13). It is a drop-in for release 1.2

@@ -1376,8 +1376,8 @@ cells with 87 gcell edges over the router's reserve, none short of tracks,
 at the corners of the work-buffer channels, and the grade's extra cells land
 in the same channels. SLVT cells stay at most 25% of the cells.
 
-13. The ECO-Ready Base of the 1.50 GHz Grade (in progress)
-==========================================================
+13. The ECO-Ready Base of the 1.50 GHz Grade
+============================================
 
 13.1 Scope
 ----------
@@ -1387,7 +1387,7 @@ that a later fix can be made in the metal layers alone. Its function is the
 grade's: the same RTL behaviour, the same ID value (version 0x02), clk_dsp
 at 667 ps and every target of section 12, in the same outline, with the same
 pins, pin order and supply grid on M8 and M9, so that the DSP top swaps it
-in for release 1.3 once it is signed off from a clean clone. Sections 13.2
+in. It is release 1.3, signed off from a clean clone. Sections 13.2
 to 13.5 give the base, and sections 13.6 and 13.7 the metal-only ECO flow
 and the dry run that proves it.
 

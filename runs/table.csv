@@ -28,3 +28,10 @@ signoff_07,9b1337b,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,
 rounding_signoff_04,9b1337b with eco/rounding patches,4,signed off,33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,signoff_07.rst
 g150_signoff_02,grade copy of 9b1337b,4,signed off at 667 ps,20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,signoff_07.rst
 g150_release_01,grade copy of 9b1337b,4,released at 667 ps (release bars),20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,signoff_07.rst
+base_signoff_01,base copy of the working tree at f8243cb,4,signed off at 667 ps (--record),1.5,0.0,5479.8,4.2,0 (141 edges over reserve; base trial 01),0,16376,107309,base_signoff_01.rst
+dry_signoff_02,dry-run copy of the working tree at f8243cb (metal-only ECO on the base),4,signed off at 667 ps (--record; not a release),1.2,0.0,5479.9,4.1,metal-only ECO route of 54 nets on the base's,0,16376,107309,dry_run_01.rst
+signoff_09,400fec3,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_09.rst
+rounding_signoff_06,400fec3 with eco/rounding patches,4,signed off,33.2,0.0,5407.1,6.1,incremental ECO route on route 04's,0,16162,105275,signoff_09.rst
+g150_signoff_04,grade copy of 400fec3,4,signed off at 667 ps,20.9,0.0,5481.1,5.1,0 (97 edges over reserve),0,16261,106254,signoff_09.rst
+base_signoff_02,base copy of 400fec3,4,signed off at 667 ps,1.5,0.0,5479.8,4.2,0 (141 edges over reserve; base trial 01),0,16376,107309,signoff_09.rst
+dry_signoff_03,dry-run copy of 400fec3 (metal-only ECO on the base),4,signed off at 667 ps (not a release),1.2,0.0,5479.9,4.1,metal-only ECO route of 54 nets on the base's,0,16376,107309,signoff_09.rst

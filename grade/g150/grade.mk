@@ -108,6 +108,11 @@ g150-checks: g150-route
 
 G150_SIGNOFF_CHECKS := g150-sources g150-checks
 
+# The grade's views and hand-off set alone, for the manifests' comparison.
+.PHONY: g150-handoff
+g150-handoff: g150-route
+	$(call g150_goals,views handoff,HANDOFF_RUN=$(HANDOFF_RUN) GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR))
+
 # The whole sign-off of the grade, then every project check on its layout.
 g150-signoff: g150-route $(REV_ECO)/final.gds
 	@$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150; status=$$?; \

@@ -15,10 +15,12 @@ The routed layout of release 1.0 (sign-off 05): work buffers A and B in the
 west and centre, the bank columns Y and X at the east edge, the PLL keep-out
 in the north-west corner.
 
-Three releases stand in this repository, each rebuilt and signed off by
+Four releases stand in this repository, each rebuilt and signed off by
 `make signoff`: 1.0 (tag `v1.0`), revision 1.1 with the butterflies'
-pre-shifts rounded half to even as a functional ECO (tag `v1.1`), and 1.2,
-the 1.50 GHz grade of revision 1.1 with clk_dsp at 667 ps (tag `v1.2`).
+pre-shifts rounded half to even as a functional ECO (tag `v1.1`), 1.2, the
+1.50 GHz grade of revision 1.1 with clk_dsp at 667 ps (tag `v1.2`), and 1.3,
+the grade's ECO-ready base with spare cells and a metal-only ECO flow
+proved by a dry run (tag `v1.3`).
 
 ## Release 1.0
 
@@ -179,17 +181,29 @@ has none. The DSP top must balance its clock tree again for the grade: its
 port-budget mean arrival of clk_dsp is 14.6 ps later at SS and 6.5 ps later
 at FF than revision 1.1's (datasheet, section 5).
 
-## Release 1.3 (in progress): the ECO-ready base
+## Release 1.3: the ECO-ready base
 
-Release 1.3 is to be the next base of the 1.50 GHz grade, with spare cells
-so that a later fix can be made in the metal layers alone, and a metal-only
-ECO flow proved by a dry run (specification, section 13). The base is
-signed off and every project check passes on it, and the dry run is signed
-off too, both in the working tree (`runs/base_signoff_01.rst`,
-`runs/dry_run_01.rst`, files of commit f8243cb). It is not released yet:
-`make signoff` from a clean clone with all five configurations, the base's
-release run, its checksum and manifest in the guards and the tag are open
-(see "Open").
+Release 1.3 is the commit tagged `v1.3`: the next base of the 1.50 GHz
+grade, with spare cells so that a later fix can be made in the metal layers
+alone, and a metal-only ECO flow proved by a dry run (specification,
+section 13). Its figures come from sign-off 09, one call of `make signoff`
+in a fresh clone of commit 400fec3 with an empty build folder
+(`runs/signoff_09.rst`), and from base release run 01 on the same build.
+Sign-off 09 ended in SIGNOFF PASS for 1.0, 1.1, 1.2, the base (base
+sign-off 02) and the dry run (dry sign-off 03), each with its record
+compared; every project check of the five passed; and the routed DEFs and
+hand-off sets of 1.0, 1.1, 1.2 and the base equal their recorded checksums
+and manifests. Base release run 01 (`make base-release`, 32.3 minutes)
+ended in SIGNOFF PASS with 30 checks passed and nothing unrun. Base sign-off 02 gave every figure of
+base sign-off 01 (`runs/base_signoff_01.rst`, in the working tree at
+commit f8243cb) and dry sign-off 03 every figure of dry sign-off 02
+(`runs/dry_run_01.rst`), but the simulator's run time; the figures below
+name the first runs. The tagged commit differs from 400fec3 in the README,
+the run records, the text of the specification and the base's datasheet,
+the base's recorded manifest (now written from sign-off 09's build, with
+the same files), and `make signoff-newest`, which now takes the base in
+place of the grade, with a new `make g150-handoff` for the grade's hand-off
+set, and is not part of `make signoff`.
 
 The base lives in `grade/g150_base/`: `make base-copy` copies the grade's
 copy into `build/g150_base/src` and applies the base's two patches (the ID
@@ -255,11 +269,11 @@ none).
 ## Status
 
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
-1.1"), and its 1.50 GHz grade as 1.2 (see "Release 1.2"); release 1.3, the
-grade's ECO-ready base, is in progress (see "Release 1.3"). The figures of
-this README come from the runs that each names; the latest, base sign-off
-01 and dry run 01, are of the working tree at commit f8243cb, and sign-off
-08 is of commit 5560663. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+1.1"), its 1.50 GHz grade as 1.2 (see "Release 1.2"), and the grade's
+ECO-ready base as 1.3 (see "Release 1.3"). The figures of this README come
+from the runs that each names; the latest, sign-off 09 and base release run
+01, are of commit 400fec3, and base sign-off 01 and dry run 01 of the
+working tree at commit f8243cb. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
@@ -435,26 +449,33 @@ resets and scan.
   revision 1.1, answered as above, and no bench patch of its own.
 * CI (`.ci/run`, empty HOME) on a clean clone of commit 8fe36ce passed in
   109.9 minutes with nothing beside it, under the bound of about 120
-  minutes; the commit after it changes only this README.
-* Release 1.3, the ECO-ready base, is in progress (specification, section
-  13). Open: `make signoff` from a clean clone with the base and the dry run
-  in it (its stages are in place, its time of about 150 minutes is an
-  estimate), the base's release run, its routed DEF checksum and hand-off
-  manifest in the guards, a row in the review table and the tag v1.3. The
-  base's own weaknesses (`runs/base_signoff_01.rst`): setup at SS is +1.5
-  ps against +20.9 ps for release 1.2, the worst VSS drop is 2.27% (the
-  top's grid has 0.73% of the 3% left, against 1.49% with 1.2), the latest
-  macro clock at FF is 0.2 ps inside the skew plan, and the spares take
-  1.49% of the cell area against the planned 1%. The dry run's write guard
-  cannot be seen at the ports, and its DONE comes two to three hclk cycles
-  later than the base's (`runs/dry_run_01.rst`). The unit benches in
-  `tb/unit/` are run by no make target. In the copies of revision 1.1, the
-  grade and the base, `periph_ahb_regs` still expects ID 0xCDC50104 and
-  `arith_tb` fails on the old rounding's vectors; the dry run's bench patch
-  brings `periph_ahb_regs` and `periph_handshake` to its own RTL.
-* `make signoff` now runs five configurations; sign-off 08, with three,
-  took 86.3 minutes, and with the base and the dry run it is estimated at
-  about 150 minutes, not measured.
+  minutes. The commits since add the unit benches and their failing input,
+  the base's guards and their failing inputs, and the stamp fix; CI on the
+  tagged commit of release 1.3 had not been run when it was tagged.
+* Release 1.3, the ECO-ready base (`runs/base_signoff_01.rst`,
+  `runs/signoff_09.rst`): setup at SS is +1.5 ps, against +20.9 ps for
+  release 1.2; the worst VSS drop is 2.27%, which leaves the top's grid
+  0.73% of the 3% (1.49% with 1.2); the latest macro clock at FF is 0.2 ps
+  inside the skew plan; the spares take 1.49% of the cell area, against the
+  planned 1%; the channel corners stand 141 gcell edges over the router's
+  reserve (base trial 01), against 97 for 1.2. The spare flip-flops are
+  untested by scan, and the spares' reach is measured between cell
+  centres, not along wires. In the dry run, the write guard cannot be seen
+  at the ports, DONE comes two to three hclk cycles later than the base's,
+  and the guard's inputs come from taps up to 84.0 um away
+  (`runs/dry_run_01.rst`); the dry run is no release.
+* The unit benches of `tb/unit/` (`make unit-benches`) pass, six of six, in
+  the main tree, which is release 1.0's RTL. In the copies of revision 1.1,
+  the grade and the base two of them fail and stay as listed misses:
+  `arith_tb` (2,121 errors against the vectors of release 1.0's rounding)
+  and `periph_ahb_regs` (it expects ID 0xCDC50104 and reads 0xCDC50204);
+  in the dry run's copy `arith_tb` fails the same way. Revision 1.1's
+  bench patch changes only the top-level bench, and the base's patch only
+  the unit benches' source lists, so these two benches were never brought
+  to the new rounding and ID. CI runs the six in the main tree.
+* `make signoff` with its five configurations took 149.7 minutes from a
+  clean clone (sign-off 09), and a first call was stopped after its stamps
+  raced, as `runs/signoff_09.rst` gives.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -489,7 +510,7 @@ ImageMagick (`convert`) as well.
 |---|---|
 | `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the unit benches and their failing input, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `dry-ci` |
 | `make signoff` | The prerequisites, then every configuration rebuilt from a clean checkout and signed off (1.0, 1.1, 1.2, the base and the dry run), in two phases: first the flows of 1.0, the grade and the base, revision 1.1's ECO and the dry run's, each configuration's project checks, views and hand-off set, and the checksums and manifests of the four released layouts, two stages at a time; then the five whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
-| `make signoff-newest` | The newest release alone: `make g150-signoff` (the grade's whole sign-off, feed points, checks, views and hand-off set) and the checksums and manifests of all three layouts. It rebuilds the layouts and hand-off sets of 1.0 and 1.1 for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0` and `make rounding-signoff`, or `make signoff`, run those |
+| `make signoff-newest` | The newest release alone: `make base-signoff` (the base's whole sign-off, feed points, checks, views, hand-off set, skew plan and the spares' reach) and the checksums and manifests of all four layouts. It rebuilds the layouts and hand-off sets of 1.0, 1.1 and 1.2 (`make g150-handoff` for the grade's) for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0`, `make rounding-signoff` and `make g150-signoff`, or `make signoff`, run those. It has not been run since it took the base in place of the grade |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
@@ -511,13 +532,13 @@ ImageMagick (`convert`) as well.
 | `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
 | `make layout-checksums` | Release 1.0's routed DEF, revision 1.1's ECO DEF, release 1.2's routed DEF and the base's routed DEF against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected) |
-| `make handoff-manifests` | The four hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2) and from the base's checks, the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0, 1.2 and the base) |
+| `make handoff-manifests` | The four hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2) and from sign-off 09's clean build (the base), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0, 1.2 and the base) |
 | `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
 | `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
 | `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
 | `make g150-integration-tables RUN=NAME`, `make g150-picture` | The grade's datasheet tables (`doc/g150/integration_tables.rst`) and its layout picture |
 | `make g150-datasheet-figures RUN=NAME` | The grade datasheet's drop, power and clock figures (`doc/g150/datasheet_figures.rst`) from the grade's whole sign-off run, its skew report and revision 1.1's sign-off run (`datasheet-figures-fails` sees the generator reject seven damaged inputs) |
-| `make base-place`, `make base-route` | Release 1.3 in progress: the base's copy in `build/g150_base/src` and its flow with the spare clusters, to placement or to GDS, with `BLOCK=grade/g150_base` |
+| `make base-place`, `make base-route` | Release 1.3: the base's copy in `build/g150_base/src` and its flow with the spare clusters, to placement or to GDS, with `BLOCK=grade/g150_base` |
 | `make base-reach`, `make base-mix`, `make base-picture` | The spares' count, area, share and reach on the routed layout (`base-reach-fails` sees it reject a layout with a cluster taken out), the grade's cells by function, and the base's pictures |
 | `make base-signoff` | The whole sign-off of `signoff/cdcs_g150_base.toml`, then the feed points (`base-sources`), every project check, the views and the hand-off set (`base-checks`), the skew plan against the grade's (`base-skew-plan`) and the spares' reach |
 | `make base-integration-tables RUN=NAME`, `make base-datasheet-figures RUN=NAME` | The base datasheet's tables and its drop, power and clock figures (`doc/g150_base/`) |
@@ -528,20 +549,23 @@ ImageMagick (`convert`) as well.
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
-One clean call of `make signoff`, from a fresh clone of commit 5560663
-with an empty build folder and nothing else on the machine, took 86.3
-minutes (5,177 s) with a peak of 30.6 GB of memory in use, 20.2 GB in its
-largest process, and passed: SIGNOFF PASS for 1.0, 1.1 and 1.2 with their
-records compared, every project check, and the three layouts and hand-off
-sets equal to their checksums and manifests (sign-off 08,
-`runs/signoff_08.rst`). Its first phase, the flows, ECO, checks, views and
-hand-off sets two at a time, took 15.4 minutes, and the three whole
-sign-off runs, one after another and each alone at 15 cores, 70.9 minutes;
-a whole run takes up to about 27 GB, so two do not fit side by side.
-`make signoff-newest` signs off release 1.2 alone with the checksums and
-manifests of the earlier layouts (about 25 minutes of sign-off run after
-the flows), and leaves out the sign-off runs, checks and proofs of 1.0 and
-1.1.
+One clean call of `make signoff`, from a fresh clone of commit 400fec3
+with an empty build folder and nothing else on the machine, took 149.7
+minutes (8,984 s) with a peak of 30.6 GB of memory in use, 20.5 GB in its
+largest process, and passed: SIGNOFF PASS for 1.0, 1.1, 1.2, the base and
+the dry run with their records compared, every project check, and the four
+released layouts and hand-off sets equal to their checksums and manifests
+(sign-off 09, `runs/signoff_09.rst`). Its first phase, the flows, ECOs,
+checks, views and hand-off sets two at a time, took 18.8 minutes, and the
+five whole sign-off runs, one after another and each alone at 15 cores,
+130.9 minutes; a whole run takes up to about 27 GB, so two do not fit side
+by side. Sign-off 08, with three configurations, took 86.3 minutes
+(`runs/signoff_08.rst`).
+`make signoff-newest` signs off release 1.3 alone with the checksums and
+manifests of the earlier layouts, and leaves out the sign-off runs, checks
+and proofs of 1.0, 1.1 and 1.2; it has not been run since it took the base
+in place of the grade (only its new `make g150-handoff` was run, in the
+working tree, and gave the grade's recorded hand-off set).
 
 `make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
 commit 8fe36ce, with the base's and the dry run's function checks and flows
