@@ -447,11 +447,13 @@ resets and scan.
   sign-off 03 and revision sign-off 05). The grade's hand-off manifest names the main tree's
   commit, as revision 1.1's does. The grade carries the mutant survivors of
   revision 1.1, answered as above, and no bench patch of its own.
-* CI (`.ci/run`, empty HOME) on a clean clone of commit 8fe36ce passed in
-  109.9 minutes with nothing beside it, under the bound of about 120
-  minutes. The commits since add the unit benches and their failing input,
-  the base's guards and their failing inputs, and the stamp fix; CI on the
-  tagged commit of release 1.3 had not been run when it was tagged.
+* CI (`.ci/run`, empty HOME) on a clean clone of commit e7905b8, the
+  tagged commit of release 1.3, passed in 120.1 minutes with nothing beside
+  it, at the bound of about 120 minutes and 10.2 minutes more than at
+  8fe36ce, of which the new targets add about two by estimate; the next
+  addition to CI must move a flow to `make signoff`. Its four routed DEFs
+  equalled their checksums and the dry run's DEF came out byte-identical
+  (d50fb079). The commit after it changes only this README.
 * Release 1.3, the ECO-ready base (`runs/base_signoff_01.rst`,
   `runs/signoff_09.rst`): setup at SS is +1.5 ps, against +20.9 ps for
   release 1.2; the worst VSS drop is 2.27%, which leaves the top's grid
@@ -568,6 +570,9 @@ in place of the grade (only its new `make g150-handoff` was run, in the
 working tree, and gave the grade's recorded hand-off set).
 
 `make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
+commit e7905b8 (release 1.3, with the unit benches and the base's guards)
+took 120.1 minutes (7,204 s) and passed, with nothing beside it but
+editing. `make ci` from a clean clone of
 commit 8fe36ce, with the base's and the dry run's function checks and flows
 included, took 109.9 minutes (6,593 s) and passed, with nothing beside it
 but editing. Its base and dry-run layouts came out byte-identical to those
