@@ -390,7 +390,8 @@ writing 1 to them (W1C) or by hresetn.
    * - 1
      - SYNTH
      - level
-     - an update's passes are running, its commit pass included
+     - an update's passes are running, its commit pass included, and 0 while
+       the commit waits for the swap
    * - 2
      - COMMIT_WAIT
      - level
@@ -427,8 +428,9 @@ writing 1 to them (W1C) or by hresetn.
 BUSY is req | ack, with ack taken from its synchronizer in hclk. It covers the
 synthesis and commit of every update that the hclk side has requested since
 its last reset. The levels other than BUSY reach
-STATUS through two-flop synchronizers, so they follow the clk_dsp state a few
-hclk cycles late (section 8.2 bounds DSP_RESET). hresetn does not clear these
+STATUS through two-flop synchronizers, so a read returns each level as
+clk_dsp held it at most two hclk cycles before the read's data phase
+(section 8.2 bounds DSP_RESET). hresetn does not clear these
 synchronizers.
 
 When the block sets a sticky flag at the same edge at which a W1C write
@@ -461,7 +463,8 @@ The clk_dsp side starts the update on the rising edge of its synchronized
 req, while it is out of reset and the hresetn state is released, and takes
 its own copy of the snapshot there. When the commit of that update ends,
 clk_dsp raises ack if req is still 1. On the synchronized ack the hclk side
-sets DONE and clears req, and clk_dsp then drops ack. BUSY falls within four
+sets DONE and clears req, and clk_dsp then drops ack. DONE is set at most
+three hclk cycles after coef_valid rises for the update's first beat. BUSY falls within four
 hclk cycles after DONE is set, so a START that follows DONE at once can be
 refused. Firmware must wait for BUSY = 0 before it writes START.
 
@@ -544,9 +547,13 @@ not change at any clk_dsp edge in the span listed below.
    * - the second edge after the one at which the strobe that ends step 16
        is sampled
      - the fifth edge before the one at which coef_valid rises for the
-       first beat of the next fade
+       first beat of the next fade, or the third edge before rst_dsp_n
+       falls, whichever comes first
    * - the sixth edge after rst_dsp_n rises
      - the same
+
+A reset that cuts a fade while its pipeline fills lets coef_data change from
+the second edge before the fall.
 
 7. Block-Start Strobe
 =====================
@@ -570,8 +577,9 @@ each point of an update is listed below.
    * - while waiting after step s < 16
      - step s + 1 starts
    * - while waiting after step 16
-     - the bank roles swap, SET_VALID becomes 1, FADING falls, and a commit
-       that waits starts its pass
+     - The bank roles swap, SET_VALID becomes 1 and FADING falls. A commit
+       that waits starts its pass, and coef_valid rises for that update's
+       first beat within 1,024 / (LANES / 2) + 48 clk_dsp edges of the swap.
    * - on several consecutive edges
      - only the first edge that falls in a wait acts
    * - never
@@ -601,7 +609,7 @@ section 7.2. The outputs during reset are listed below.
    * - hrdata
      - not defined
    * - coef_valid, coef_last
-     - 0 from the fourth clk_dsp edge after rst_dsp_n falls until a fade
+     - 0 from the fifth clk_dsp edge after rst_dsp_n falls until a fade
        starts after the release
    * - coef_data
      - not defined until the sixth clk_dsp edge after rst_dsp_n rises, then
@@ -617,8 +625,8 @@ strobe are ignored while the clk_dsp domain is in reset.
 A clk_dsp reset alone has the effects below.
 
 * A running update or commit wait is aborted, and so is a fade. Beats can
-  still transfer at the first three edges after rst_dsp_n falls, and none
-  transfers later. A step cut short has no coef_last. The equalizer store may then hold part of a
+  still transfer at the first three edges after rst_dsp_n falls, or four
+  when the fall meets an edge, and none transfers later. A step cut short has no coef_last. The equalizer store may then hold part of a
   step, and the next update overwrites all of it with step 16.
 * SET_VALID becomes 0, and the bank roles return to X committed. The bank
   contents stay.

@@ -98,8 +98,10 @@ The update time is counted in clk_dsp cycles from the hclk edge that ends the
 data phase of the write that sets CTRL.START to the first clk_dsp edge at
 which coef_valid is 1, that is, the number of clk_dsp edges after the hclk
 edge up to and including that one. It must be at most 13,000 cycles at
-LANES = 4 for a START made with no fade in progress. The testbench prints it as
-``FIGURE update_cycles N``.
+LANES = 4 for a START made with no update and no fade in progress. A START
+held behind an update that runs after hresetn includes the wait
+(*Deodar-CDCS Interface*, section 8.3), so it can pass 13,000. The testbench
+prints it as ``FIGURE update_cycles N``.
 
 A cross-fade step is counted from the clk_dsp edge at which its first beat
 transfers to the edge at which its last beat transfers, both included, with
@@ -129,8 +131,8 @@ four lanes. The update budget at four lanes is summed in the table below.
      - at most 12,252
 
 The total leaves 748 cycles (5.8%) under the limit. At two lanes the same
-count is about 23,500 cycles, so the limit holds only at four lanes and
-above.
+budget sums to at most 23,516 cycles, so the limit holds only at four lanes
+and above.
 
 3. Units and Pipeline
 =====================
@@ -642,13 +644,11 @@ an exact forward DFT scaled by 1/N. It is saturated to the coefficient range
 as the commit is. The error of a part is the committed value less the
 reference, in LSBs of Q1.14 (2^-14).
 
-Each release meets its bounds below at every setting that the registers
-allow, that is, A over its whole 48-bit range and N1 and T each from 0 to
-2,047 (*Deodar-CDCS Interface*, section 4.2). Release 1.0 rounds the
-pre-shifts half up and release 1.1 half to even, and both round the commit
-half up (sections 4.6 and 4.8). The bounds do not depend on LANES, because
-the lanes' phases are exact and the passes do the same arithmetic at every
-lane count.
+The bounds of each release are listed below beside the largest errors found.
+Release 1.0 rounds the pre-shifts half up and release 1.1 half to even, and
+both round the commit half up (sections 4.6 and 4.8). The errors do not
+depend on LANES, because the lanes' phases are exact and the passes do the
+same arithmetic at every lane count.
 
 .. list-table::
    :header-rows: 1
@@ -656,14 +656,14 @@ lane count.
 
    * - Error
      - Release 1.0
-     - Accuracy sweep 01
+     - Largest found, 1.0
      - Release 1.1
-     - Accuracy sweep 03
+     - Largest found, 1.1
    * - Any part, any setting
      - 17 LSB
      - 17.00 LSB (A = 0x70, bin 0)
-     - 4.2 LSB
-     - 4.10 LSB (A = 0xFFFFFD4891E4, bin 1,024)
+     - 6 LSB
+     - 5.65 LSB (A = 0xFFFFF5367D96, N1 = 0, T = 1,951, bin 1,024)
    * - Any part, abs(A) <= 4,096
      - 17 LSB
      - 17.00 LSB
@@ -672,8 +672,8 @@ lane count.
    * - Any part, abs(A) > 4,096
      - 13 LSB
      - 13.00 LSB (bin 0)
-     - 4.2 LSB
-     - 4.10 LSB
+     - 6 LSB
+     - 5.65 LSB
    * - Bin 0
      - 17 LSB
      - 17.00 LSB
@@ -687,8 +687,8 @@ lane count.
    * - Bins 8 to 2,047, abs(A) > 4,096
      - 5 LSB
      - 5.00 LSB
-     - 4.2 LSB
-     - 4.10 LSB
+     - 6 LSB
+     - 5.65 LSB
    * - RMS over the 4,096 parts of one set
      - 0.52 LSB
      - 0.514 LSB
@@ -700,15 +700,24 @@ lane count.
      - not bounded
      - 0.205 LSB
 
-The bounds are the worst cases found by a sweep of the model, not proved
-ones. Accuracy sweep 01 ran the model of release 1.0 on 38,186 settings: the
+The bounds rest on the largest errors found, which are not proved to be the
+largest at every setting that the registers allow (A over its whole 48-bit
+range and N1 and T each from 0 to 2,047, *Deodar-CDCS Interface*, section
+4.2). Accuracy sweep 01 ran the model of release 1.0 on 38,186 settings: the
 bench cases, a grid of corners, every A from -4,096 to 4,096 at three
 windows, 8,000 random settings and a local search around the worst. Accuracy
 sweep 03 ran the model of release 1.1 on the same groups with the same seed,
-38,178 settings after its own search. The model test
+38,178 settings after its own search, and found at most 4.10 LSB
+(A = 0xFFFFFD4891E4, N1 = 2, T = 1,878). Settings near that one, outside the
+sweep, give release 1.1 larger errors, up to 5.649 LSB in the imaginary part
+of bin 1,024 at A = 0xFFFFF5367D96, N1 = 0, T = 1,951 and 5.568 LSB at
+A = 0xFFFFF5367D98, N1 = 1, T = 1,929, so its bound is 6 LSB. The block's
+committed sets equal the model's bit for bit in simulation. Every other
+figure of release 1.1 in the table is sweep 03's. The model test
 ``test_accuracy_within_stated_bounds`` holds the largest error, the error at
 bin 0 (release 1.1 only) and the RMS of one set on 15 settings in release 1.0
-and 19 in release 1.1, the worst ones of the sweeps included.
+and 19 in release 1.1, the worst ones of the sweeps included. On its
+settings of release 1.1 it holds the largest error to 4.2 LSB.
 ``test_accuracy_check_rejects_truncation`` shows that the same check fails
 when the pre-shift and the commit truncate instead of rounding. In release
 1.1, ``test_accuracy_check_rejects_half_up_pre_shift`` shows that it fails on
@@ -758,9 +767,9 @@ imaginary part of bin 0 and 16 and 15 LSB in that of bin 1,024.
 **Release 1.1.** Rounding the pre-shifts half to even removes the bias. An
 exact half goes down as often as up, so no pass adds an offset on average.
 Over accuracy sweep 03 the error is at most 0.70 LSB at bin 0 and 1.01 LSB at
-bins 1 to 7. The largest error left is 4.10 LSB in the real part of bin 1,024
-(A = 0xFFFFFD4891E4, N1 = 2, T = 1,878). Rounding half up gives the same set
-8.00 LSB at bin 0, so the error at bin 1,024 is not part of the bias.
+bins 1 to 7. The largest error left lies at bin 1,024 (5.649 LSB, above).
+Rounding half up gives sweep 03's worst set (4.10 LSB at bin 1,024) 8.00 LSB
+at bin 0, so the error at bin 1,024 is not part of the bias.
 Rounding the commit half to even as well changes the totals by less than
 0.1 LSB (4.04 LSB at most and 0.70 LSB at bin 0 in accuracy sweep 02, a
 what-if of the model), so the commit keeps rounding half up.
@@ -1267,7 +1276,7 @@ next speed bin, whose core PLL runs at 1.50 GHz: clk_dsp at 667 ps at SS
 hclk and clk_scan, the uncertainties, derates, port delays in ps, drivers
 and loads, the cell ceiling, the static drop, the layers, the macros' power,
 the update time, the fade step, the outline and revision 1.1's accuracy
-bounds (sections 4.6, 4.8 and 4.10). The grade is laid out anew in the same
+(sections 4.6, 4.8 and 4.10, 6 LSB at most in any part). The grade is laid out anew in the same
 outline, with the same pins, pin order and supply grid, so that the DSP top
 swaps it in for revision 1.1.
 

@@ -54,7 +54,7 @@ nets.
 
 | Figure | 1.0 | 1.1 | Run |
 |---|---|---|---|
-| Largest coefficient error, any part | 17.00 LSB | 4.10 LSB | accuracy sweeps 01 and 03 (worst found, not proved) |
+| Largest coefficient error, any part | 17.00 LSB | 5.65 LSB (bound 6 LSB) | accuracy sweep 01; for 1.1 the model at A = 0xFFFFF5367D96, N1 = 0, T = 1,951, near accuracy sweep 03's worst (4.10 LSB); largest found, not proved |
 | Largest error at bin 0 | 17.00 LSB | 0.70 LSB | accuracy sweeps 01 and 03 |
 | Worst set RMS error | 0.514 LSB | 0.473 LSB | accuracy sweeps 01 and 03 |
 | Bench cases, any part / bin 0 | not measured | 1.40 / 0.05 LSB (goals 5 and 1) | revision sign-off 01 |
@@ -408,10 +408,12 @@ resets and scan.
   specification, section 4.10). The commit's own rounding adds only
   1/128 LSB. The RTL is not changed for it. Rounding half to even would
   leave at most 0.70 LSB at bin 0 and 4.04 LSB anywhere (accuracy sweep 02,
-  model only). Revision 1.1 removes this bias (0.70 LSB at bin 0 and
-  4.10 LSB anywhere, accuracy sweep 03). The accuracy bounds of both
-  revisions are the worst cases of a sweep, not proved ones, and sweep 03's
-  search chased only the largest error of each set.
+  model only). Revision 1.1 removes this bias (0.70 LSB at bin 0 in
+  accuracy sweep 03). Its largest error found is 5.649 LSB, at a setting
+  near sweep 03's worst (4.10 LSB) that the sweep missed, so its bound is
+  6 LSB (specification, section 4.10). The accuracy bounds of both
+  revisions rest on the largest errors found, not on a proof, and sweep
+  03's search chased only the largest error of each set.
 * Revision 1.1: release 1.0's netlist is proved different from the patched
   RTL only at hrdata[8] and hrdata[9], where the checker stops, so the 20
   registers of the change set rest on the reasoning in `runs/eco_01.rst` and
