@@ -430,7 +430,7 @@ integration-tables-fails: views
 ci: prerequisites prerequisites-fails checks-loop-fails model-test function all check-floorplan-fails early fourstate unit-benches unit-benches-fails reset-sync reset-sync-fails scan-sim \
     finish views views-fails handoff handoff-fails integration-tables-fails layout-checks layout-checks-fail layout-signoff routed-equivalence equivalence-fails \
     rounding-ci layout-checksums layout-checksums-fails handoff-manifests-fails g150-ci signoff-stages-fails base-ci \
-    dry-ci
+    r14-ci
 
 model-test:
 	python3 -m pytest -q model
@@ -475,29 +475,28 @@ endef
 #      at SIGNOFF_JOBS = 15 cores.
 # A run needs only its own layout, but waits for phase 1 to end.
 #
-#   copies     the patched copies of 1.1, the grade, the base and the dry run
+#   copies     the patched copies of 1.1, the grade, the base and 1.4
 #   flow-1.0   release 1.0 to GDS                          (after nothing)
 #   flow-1.2   the grade to GDS                            (after copies)
 #   flow-base  the base to GDS                             (after copies)
-#   eco-1.1    revision 1.1's reference and ECO            (after copies, flow-1.0)
-#   eco-dry    the dry run's reference and metal-only ECO  (after flow-base)
-#   checks-1.0 / checks-1.1 / checks-1.2 / checks-base / checks-dry  each
-#              configuration's project checks, and views and hand-off set
-#              where it has them                           (after its layout)
+#   flow-1.4   release 1.4 to GDS                          (after copies)
+#   checks-1.0 / checks-1.2 / checks-base / checks-1.4  each configuration's
+#              project checks, and views and hand-off set  (after its layout)
 #   earlier    checksums of the routed DEFs and the hand-off manifests
-#              of 1.0, 1.1, 1.2 and the base               (after the checks)
+#              of 1.0, 1.2, the base and 1.4               (after the checks)
 #   run-1.0    sign-off of signoff/cdcs.toml               (after phase 1)
-#   run-1.1    sign-off of signoff/cdcs_rounding.toml      (after run-1.0)
-#   run-1.2    sign-off of signoff/cdcs_g150.toml          (after run-1.1)
-#   run-base   sign-off of signoff/cdcs_g150_base.toml     (after run-1.2)
-#   run-dry    sign-off of signoff/cdcs_dry_run.toml       (after run-base)
+#   run-base   sign-off of signoff/cdcs_g150_base.toml     (after run-1.0)
+#   run-1.4    sign-off of signoff/cdcs_r14.toml           (after run-base)
+# Revision 1.1's ECO, the sign-off of 1.1 and of the grade (whose frozen
+# check reads 1.1's ECO layout) and the metal-only ECO's dry run are not
+# stages: they run at commit e7905b8 (release 1.3).
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_JOBS  := 15
 SIGNOFF_LOGS  := build/signoff_logs
 SIGNOFF_RUN    = $(SIGNOFF) run -j $(SIGNOFF_JOBS)
 EARLIER_CHECKS := layout-checksums handoff-manifests
-SIGNOFF_STAGES := copies flow-1.0 flow-1.2 flow-base eco-1.1 eco-dry checks-1.0 checks-1.1 checks-1.2 \
-                  checks-base checks-dry earlier run-1.0 run-1.1 run-1.2 run-base run-dry
+SIGNOFF_STAGES := copies flow-1.0 flow-1.2 flow-base flow-1.4 checks-1.0 checks-1.2 checks-base checks-1.4 \
+                  earlier run-1.0 run-base run-1.4
 
 # $(1) stage, $(2) stages it needs, $(3) commands. A stage runs only when
 # every stage it needs ended with status 0.
@@ -535,7 +534,7 @@ signoff: prerequisites
 signoff-stages: $(SIGNOFF_STAGES:%=signoff-stage-%)
 
 signoff-stage-copies:
-	$(call stage,copies,,$(MAKE) --no-print-directory rounding-copy g150-copy base-copy dry-copy)
+	$(call stage,copies,,$(MAKE) --no-print-directory rounding-copy g150-copy base-copy r14-copy)
 
 signoff-stage-flow-1.0:
 	$(call stage,flow-1.0,,$(MAKE) --no-print-directory finish)
@@ -546,49 +545,36 @@ signoff-stage-flow-1.2: signoff-stage-copies
 signoff-stage-flow-base: signoff-stage-copies
 	$(call stage,flow-base,copies,$(MAKE) --no-print-directory base-route)
 
-signoff-stage-eco-dry: signoff-stage-flow-base
-	$(call stage,eco-dry,flow-base,$(MAKE) --no-print-directory dry-compare $(DRY_SPLICE)/reference.v)
+signoff-stage-flow-1.4: signoff-stage-copies
+	$(call stage,flow-1.4,copies,$(MAKE) --no-print-directory r14-route)
 
-signoff-stage-eco-1.1: signoff-stage-copies signoff-stage-flow-1.0
-	$(call stage,eco-1.1,copies flow-1.0,$(MAKE) --no-print-directory rounding-compare $(REV_SPLICE)/reference.v)
-
-SIGNOFF_PHASE1 := signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2 \
-                  signoff-stage-checks-base signoff-stage-checks-dry signoff-stage-earlier
+SIGNOFF_PHASE1 := signoff-stage-checks-1.0 signoff-stage-checks-1.2 signoff-stage-checks-base \
+                  signoff-stage-checks-1.4 signoff-stage-earlier
 
 signoff-stage-run-1.0: signoff-stage-flow-1.0 $(SIGNOFF_PHASE1)
 	$(call stage,run-1.0,flow-1.0,$(SIGNOFF_RUN) signoff/cdcs.toml --out build/signoff/cdcs)
 
-signoff-stage-run-1.1: signoff-stage-eco-1.1 signoff-stage-run-1.0 $(SIGNOFF_PHASE1)
-	$(call stage,run-1.1,eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_rounding.toml --out build/signoff/cdcs_rounding)
-
-signoff-stage-run-1.2: signoff-stage-flow-1.2 signoff-stage-eco-1.1 signoff-stage-run-1.1 $(SIGNOFF_PHASE1)
-	$(call stage,run-1.2,flow-1.2 eco-1.1,$(SIGNOFF_RUN) signoff/cdcs_g150.toml --out build/signoff/cdcs_g150)
-
-signoff-stage-run-base: signoff-stage-flow-base signoff-stage-run-1.2 $(SIGNOFF_PHASE1)
+signoff-stage-run-base: signoff-stage-flow-base signoff-stage-run-1.0 $(SIGNOFF_PHASE1)
 	$(call stage,run-base,flow-base,$(SIGNOFF_RUN) signoff/cdcs_g150_base.toml --out build/signoff/cdcs_g150_base)
 
-signoff-stage-run-dry: signoff-stage-eco-dry signoff-stage-run-base $(SIGNOFF_PHASE1)
-	$(call stage,run-dry,eco-dry,$(SIGNOFF_RUN) signoff/cdcs_dry_run.toml --out build/signoff/cdcs_dry_run)
+signoff-stage-run-1.4: signoff-stage-flow-1.4 signoff-stage-run-base $(SIGNOFF_PHASE1)
+	$(call stage,run-1.4,flow-1.4,$(SIGNOFF_RUN) signoff/cdcs_r14.toml --out build/signoff/cdcs_r14)
 
 signoff-stage-checks-1.0: signoff-stage-flow-1.0
 	$(call stage,checks-1.0,flow-1.0,$(call run_checks,signoff 1.0,$(SIGNOFF_CHECKS)))
 
-signoff-stage-checks-1.1: signoff-stage-eco-1.1
-	$(call stage,checks-1.1,eco-1.1,$(call run_checks,signoff 1.1,$(ROUNDING_SIGNOFF_CHECKS)))
-
 signoff-stage-checks-1.2: signoff-stage-flow-1.2
 	$(call stage,checks-1.2,flow-1.2,$(call run_checks,signoff 1.2,$(G150_SIGNOFF_CHECKS)))
 
-# The base's skew plan reads the grade's skew report, and the dry run's the
-# base's.
+# The base's skew plan reads the grade's skew report, and 1.4's the base's.
 signoff-stage-checks-base: signoff-stage-flow-base signoff-stage-checks-1.2
 	$(call stage,checks-base,flow-base checks-1.2,$(call run_checks,signoff base,$(BASE_SIGNOFF_CHECKS)))
 
-signoff-stage-checks-dry: signoff-stage-eco-dry signoff-stage-checks-base
-	$(call stage,checks-dry,eco-dry checks-base,$(call run_checks,signoff dry run,$(DRY_SIGNOFF_CHECKS)))
+signoff-stage-checks-1.4: signoff-stage-flow-1.4 signoff-stage-checks-base
+	$(call stage,checks-1.4,flow-1.4 checks-base,$(call run_checks,signoff 1.4,$(R14_SIGNOFF_CHECKS)))
 
-signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.1 signoff-stage-checks-1.2 \
-                       signoff-stage-checks-base
+signoff-stage-earlier: signoff-stage-checks-1.0 signoff-stage-checks-1.2 signoff-stage-checks-base \
+                       signoff-stage-checks-1.4
 	$(call stage,earlier,,$(call run_checks,earlier layouts,$(EARLIER_CHECKS)))
 
 # Each stage's status and time, each run's verdict and each failed check.
@@ -614,25 +600,25 @@ signoff-summary:
 .PHONY: signoff-stages-fails
 signoff-stages-fails:
 	@$(MAKE) --no-print-directory signoff SIGNOFF=false SIGNOFF_LOGS=build/signoff_logs_bad \
-	    SIGNOFF_CHECKS=prerequisites-short ROUNDING_SIGNOFF_CHECKS=prerequisites \
-	    G150_SIGNOFF_CHECKS=prerequisites BASE_SIGNOFF_CHECKS=prerequisites DRY_SIGNOFF_CHECKS=prerequisites \
+	    SIGNOFF_CHECKS=prerequisites-short G150_SIGNOFF_CHECKS=prerequisites \
+	    BASE_SIGNOFF_CHECKS=prerequisites R14_SIGNOFF_CHECKS=prerequisites \
 	    EARLIER_CHECKS=prerequisites > build/signoff_stages_bad.log 2>&1; status=$$?; \
 	log=build/signoff_stages_bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^signoff:   signoff 1.0: checks failed: prerequisites-short$$' $$log && \
-	   grep -q '^signoff: run-1.0 status 1,' $$log && grep -q '^signoff: run-dry status 1,' $$log && \
-	   grep -q '^signoff: checks-1.1 status 0,' $$log && grep -q '^signoff: earlier status 0,' $$log && \
+	   grep -q '^signoff: run-1.0 status 1,' $$log && grep -q '^signoff: run-1.4 status 1,' $$log && \
+	   grep -q '^signoff: checks-1.2 status 0,' $$log && grep -q '^signoff: earlier status 0,' $$log && \
 	   grep -q '^signoff: FAIL' $$log; then \
 	    echo "signoff-stages-fails PASS (failed runs and check named, the other stages ran, status $$status)"; \
 	else \
 	    echo "signoff-stages-fails FAIL (status $$status), log in $$log"; exit 1; \
 	fi
 
-# The newest release alone: the base's whole sign-off and checks, then the
+# The newest release alone: 1.4's whole sign-off and checks, then the
 # earlier layouts and their hand-off sets, built but not signed off, against
 # their checksums and manifests.
 signoff-newest: prerequisites
-	@$(MAKE) --no-print-directory -k base-signoff; status=$$?; \
-	$(MAKE) --no-print-directory -k handoff rounding-handoff g150-handoff || status=1; \
+	@$(MAKE) --no-print-directory -k r14-signoff; status=$$?; \
+	$(MAKE) --no-print-directory -k handoff g150-handoff base-handoff || status=1; \
 	$(MAKE) --no-print-directory -k layout-checksums handoff-manifests || status=1; \
 	exit $$status
 
@@ -936,17 +922,17 @@ include eco/rounding.mk
 # ------------------------------------------------------------------------------
 # Layouts of the earlier releases
 # ------------------------------------------------------------------------------
-# Release 1.0's routed DEF, revision 1.1's ECO DEF, the grade's routed DEF
-# and the base's routed DEF must stay byte for byte those of sign-off 06,
-# revision sign-off 03, a rebuild of v1.2 and base sign-off 01
-# (runs/layout_checksums.md5). Each DEF with one coordinate changed must fail
-# the comparison. grade.mk and base.mk add the grade's and the base's layouts
-# to the prerequisites.
+# Release 1.0's, the grade's, the base's and release 1.4's routed DEFs must
+# stay byte for byte those of sign-off 06, a rebuild of v1.2, base sign-off
+# 01 and release 1.4's sign-off (runs/layout_checksums.md5). Each DEF with
+# one coordinate changed must fail the comparison. grade.mk, base.mk and
+# r14.mk add their layouts to the prerequisites. Revision 1.1's ECO DEF is
+# compared at commit e7905b8 (release 1.3).
 .PHONY: layout-checksums layout-checksums-fails
-layout-checksums: $(ROUTE)/final.gds $(REV_ECO)/final.gds
+layout-checksums: $(ROUTE)/final.gds
 	@md5sum -c runs/layout_checksums.md5
 
-layout-checksums-fails: $(ROUTE)/final.gds $(REV_ECO)/final.gds
+layout-checksums-fails: $(ROUTE)/final.gds
 	@rm -rf build/checksums_bad
 	@status=0; n=0; \
 	while read -r sum def; do \
@@ -962,20 +948,20 @@ layout-checksums-fails: $(ROUTE)/final.gds $(REV_ECO)/final.gds
 	test $$n -eq 4 || { echo "layout-checksums-fails: expected 4 recorded DEFs, read $$n"; status=1; }; \
 	exit $$status
 
-# The hand-off sets of all four must hold the files of the recorded
-# manifests, byte for byte (runs/handoff_1_0.manifest and
-# runs/handoff_1_1.manifest, written by flow/manifest.py in a rebuild of
-# v1.1, runs/handoff_1_2.manifest from a rebuild of v1.2, and
-# runs/handoff_1_3.manifest from the clean build of sign-off 09). For 1.0,
-# 1.2 and the base, a manifest with one file's checksum changed and a GDS
-# with one coordinate moved must fail the comparison.
+# The hand-off sets of 1.0, 1.2, the base and 1.4 must hold the files of
+# the recorded manifests, byte for byte (runs/handoff_1_0.manifest, written
+# by flow/manifest.py in a rebuild of v1.1, runs/handoff_1_2.manifest from a
+# rebuild of v1.2, runs/handoff_1_3.manifest from the clean build of
+# sign-off 09, and runs/handoff_1_4.manifest from release 1.4's sign-off).
+# For each, a manifest with one file's checksum changed and a GDS with one
+# coordinate moved must fail the comparison.
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:
 	@status=0; \
 	python3 flow/compare_manifests.py runs/handoff_1_0.manifest $(HANDOFF)/MANIFEST "release 1.0" || status=1; \
-	python3 flow/compare_manifests.py runs/handoff_1_1.manifest $(REV_HANDOFF)/MANIFEST "revision 1.1" || status=1; \
 	python3 flow/compare_manifests.py runs/handoff_1_2.manifest $(G150_SRC)/build/handoff/MANIFEST "release 1.2" || status=1; \
 	python3 flow/compare_manifests.py $(BASE_MANIFEST) $(BASE_SRC)/build/handoff/MANIFEST "release 1.3" || status=1; \
+	python3 flow/compare_manifests.py $(R14_MANIFEST) $(R14_SRC)/build/handoff/MANIFEST "release 1.4" || status=1; \
 	exit $$status
 
 # $(1) recorded manifest, $(2) that layout's GDS, $(3) folder
@@ -1002,10 +988,11 @@ handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
 	$(call manifest_fails,runs/handoff_1_0.manifest,$(HANDOFF)/gds/cdcs.gds,build/manifests_bad/1_0)
 	$(call manifest_fails,runs/handoff_1_2.manifest,$(G150_ROUTE)/final.gds,build/manifests_bad/1_2)
 	$(call manifest_fails,$(BASE_MANIFEST),$(BASE_ROUTE)/final.gds,build/manifests_bad/1_3)
+	$(call manifest_fails,$(R14_MANIFEST),$(R14_ROUTE)/final.gds,build/manifests_bad/1_4)
 
 # ------------------------------------------------------------------------------
 # The 1.50 GHz grade
 # ------------------------------------------------------------------------------
 include grade/g150/grade.mk
 include grade/g150_base/base.mk
-include eco/metal.mk
+include grade/g150_r14/r14.mk

@@ -121,8 +121,10 @@ rounding-signoff: rounding-compare $(REV_SPLICE)/reference.v
 	$(MAKE) -k $(ROUNDING_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-rounding-ci: rounding-model-test rounding-bench-fails rounding-function rounding-eco rounding-compare \
-             rounding-layout rounding-reference-equivalence rounding-routed-equivalence rounding-equivalence-fails
+# The revision's function in make ci. Its ECO, layout and equivalence
+# checks (rounding-eco, rounding-compare, rounding-layout and the three
+# equivalence goals) run at commit e7905b8 (release 1.3).
+rounding-ci: rounding-model-test rounding-bench-fails rounding-function
 
 # ------------------------------------------------------------------------------
 # Picture of the revision's layout

@@ -119,7 +119,9 @@ g150-signoff: g150-route $(REV_ECO)/final.gds
 	$(MAKE) --no-print-directory -k $(G150_SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
-g150-ci: g150-function g150-route g150-layout datasheet-figures-fails
+# g150-layout, whose frozen check reads revision 1.1's ECO layout, runs at
+# commit e7905b8 (release 1.3).
+g150-ci: g150-function g150-route datasheet-figures-fails
 
 # ------------------------------------------------------------------------------
 # Picture and datasheet tables

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# base.mk  The ECO-ready base of the 1.50 GHz grade (release 1.3, in progress)
+# base.mk  The ECO-ready base of the 1.50 GHz grade (release 1.3)
 # ------------------------------------------------------------------------------
 # The base's copy is the grade's copy with the base's patches on top: the ID
 # register's version bits on tie cells of their own, and the hook that
@@ -194,7 +194,12 @@ base-integration-tables: base-route
 	            $(BASE_SRC)/build/views/cdcs_func_ff.lib \
 	    --chains $(BASE_FLOW)/scan_chains.txt --out doc/g150_base
 
-.PHONY: base-sources base-checks base-skew-plan base-signoff base-datasheet-figures base-integration-tables
+# The base's views and hand-off set alone, for the manifests' comparison.
+base-handoff: base-route
+	$(call base_goals,views handoff,HANDOFF_RUN=$(HANDOFF_RUN) GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR))
+
+.PHONY: base-sources base-checks base-skew-plan base-signoff base-handoff base-datasheet-figures \
+        base-integration-tables
 
 # ------------------------------------------------------------------------------
 # Pictures
