@@ -24,7 +24,9 @@ ran, and of them only the moved clock wire was also seen, on a first trial
 that repaired after routing. DR-25 comes from a reading of the plan of the
 1.50 GHz grade (release 1.2), with two faults found while it was carried
 out. DR-26 comes from a reading of the plan of release 1.3, the ECO-ready
-base, with four faults found while it was carried out.
+base, with four faults found while it was carried out. DR-27 and DR-28 were
+seen at the ports of release 1.3 in simulation at 2, 4 and 8 lanes, and are
+mended in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +417,37 @@ base, with four faults found while it was carried out.
        failed equiv and rtl on the shared D net, electrical on the 23.3 fF
        and goals on the removed tie cell, and dry sign-off 02, which passed
        after the fixes
+   * - DR-27
+     - Beat 0 of a step is on the link at edge E with coef_ready at 0, and
+       coef_ready is 1 from E + 1 on. The pipeline stalls at E + 1 on the
+       registered coef_ready although the output held no beat that was
+       refused, so beat 1 transfers at E + 3 and the step takes 129 edges.
+       With coef_ready equal to coef_valid one edge late, every beat is
+       followed by an idle edge and a step takes about 255 edges. The mend
+       of DR-20 stopped the hang but kept this stall.
+     - high
+     - The stall register is loaded with coef_ready | ~coef_valid, so the
+       pipeline stalls only in a cycle after one in which a beat was offered
+       and not taken (specification, sections 3.5 and 14).
+     - +test=ready_after_valid, whose second part (also run alone as
+       +test=ready_beat0) times every step of four fades under both ready
+       patterns, the first step of an update and steps released by the
+       strobe, to 128 consecutive edges, and which fails on release 1.3's
+       RTL (make r14-bench-fails)
+   * - DR-28
+     - An update runs after hresetn, and a START accepted then is held
+       behind it. A second hresetn clears req, and the clk_dsp side, which
+       kept the held request only as the synchronized req, drops it: the
+       update never runs and neither DONE nor ABORTED is set. A START after
+       the second hresetn reloads the hclk snapshot before clk_dsp has
+       copied it, so one update runs with the later setting.
+     - high
+     - The clk_dsp side copies the snapshot of a request that must wait
+       when it first sees it, and keeps the request and its owner in
+       registers of its own. A START accepted after a further hresetn is
+       queued with its snapshot in hclk, and BUSY reads 1 until it starts,
+       so a START beyond those two is refused with REFUSED_BUSY
+       (specification, sections 7.3 and 14, interface, section 8.3).
+     - +test=held_starts (inputs A and B and the bound, each set checked
+       beat by beat), which fails on release 1.3's RTL (make
+       r14-bench-fails)

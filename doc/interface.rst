@@ -342,16 +342,20 @@ The register map is listed below. Unlisted bits read 0 and ignore writes.
    * - 0x018
      - ID
      - RO
-     - 0xCDC5_0204 at LANES = 4 (release 1.1)
+     - 0xCDC5_0404 at LANES = 4 (release 1.4)
      - [31:16] 0xCDC5, [15:8] version, [7:0] LANES
 
 Writing 1 to CTRL.START requests an update, and START always reads 0.
 IRQ_ENABLE is written by every write to CTRL, whether its START is accepted
 or not. A (the dispersion) is signed, so DISP_HI[15] is its sign bit.
 
-The version field tells firmware which release it is talking to. The two
-releases differ only in the rounding of the butterfly's pre-shift
-(*Deodar-CDCS Specification*, section 4.6), and the values are listed below.
+The version field tells firmware which release it is talking to. Release
+1.1 differs from 1.0 in the rounding of the butterfly's pre-shift
+(*Deodar-CDCS Specification*, section 4.6). Releases 1.2 and 1.3 have 1.1's
+function and version. Release 1.4 mends the link's stall (section 6.2) and
+the STARTs held after hresetn (section 8.3), which releases 1.0 to 1.3 get
+wrong (*Deodar-CDCS Specification*, section 14). The values are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -363,9 +367,12 @@ releases differ only in the rounding of the butterfly's pre-shift
    * - 1.0
      - 0x01
      - 0xCDC5_0104
-   * - 1.1
+   * - 1.1, 1.2 and 1.3
      - 0x02
      - 0xCDC5_0204
+   * - 1.4
+     - 0x04
+     - 0xCDC5_0404
 
 4.3 STATUS
 ----------
@@ -385,8 +392,9 @@ writing 1 to them (W1C) or by hresetn.
    * - 0
      - BUSY
      - level
-     - a START is in flight (req is 1 or ack has not fallen), so a START is
-       refused
+     - a START is in flight (req is 1 or ack has not fallen), or one
+       accepted after hresetn is queued with its snapshot in hclk
+       (section 8.3), so a START is refused
    * - 1
      - SYNTH
      - level
@@ -425,9 +433,9 @@ writing 1 to them (W1C) or by hresetn.
      - sticky
      - an accepted update was lost to a clk_dsp reset
 
-BUSY is req | ack, with ack taken from its synchronizer in hclk. It covers the
-synthesis and commit of every update that the hclk side has requested since
-its last reset. The levels other than BUSY reach
+BUSY is req | ack | queued, with ack and queued taken from their
+synchronizers in hclk. It covers the synthesis and commit of every update
+that the hclk side has requested since its last reset. The levels other than BUSY reach
 STATUS through two-flop synchronizers, so a read returns each level as
 clk_dsp held it at most two hclk cycles before the read's data phase
 (section 8.2 bounds DSP_RESET). hresetn does not clear these
@@ -646,10 +654,19 @@ An hclk reset alone has the effects below.
 * Every register, req and every sticky flag return to their reset values.
   The snapshot keeps its value.
 * A running update goes on to its commit and fade, and its DONE is never
-  set. BUSY reads 0 while SYNTH, COMMIT_WAIT and FADING show that update.
+  set. BUSY reads 0 while SYNTH, COMMIT_WAIT and FADING show that update,
+  unless a START is queued behind it (below).
 * A START accepted while that update runs is held in clk_dsp until the
   update has committed. It then runs with its own snapshot and sets DONE at
-  its commit. Its update time includes the wait.
+  its commit. Its update time includes the wait. clk_dsp copies its snapshot
+  when it first sees the request, so a later hresetn or START loses or
+  changes neither.
+* If hresetn comes again while that START is held, a START accepted after it
+  is queued behind the held one with its snapshot left in hclk, and BUSY
+  reads 1, even after a further hresetn, until its update starts. A START in
+  that time is refused with REFUSED_BUSY, so at most two wait. The updates
+  run in the order accepted, each with its own snapshot, and only one whose
+  req is still 1 at its commit sets DONE.
 * If hresetn is sampled low at the first edge after a START was accepted,
   the update either runs as above or never starts, and the order is free. If
   it is sampled low later, the update runs. DONE is not set either way.
@@ -689,6 +706,12 @@ outcome is correct.
      - refused, REFUSED_BUSY
    * - START after hresetn alone while an update runs
      - Accepted. Its update starts when the running one has committed.
+   * - START after a second hresetn while a START is held behind a running
+       update
+     - Accepted and queued. Its update starts when the held one has
+       committed.
+   * - START while a START is queued (BUSY 1 after hresetn)
+     - refused, REFUSED_BUSY
    * - START after DONE while ack is still falling
      - refused, REFUSED_BUSY
    * - START while the clk_dsp domain is in reset

@@ -301,7 +301,10 @@ coef_data register at the east edge. The stages are listed below.
      - wire to the east edge, coef_data register
 
 coef_ready loads only the output register and a one-word skid register. The
-pipeline behind them stalls on a registered copy of coef_ready. A macro
+pipeline behind them stalls in each cycle that follows one in which a beat
+was offered and not taken, through a register loaded with
+coef_ready | ~coef_valid, so a coef_ready at 0 while the output holds no
+beat costs no cycle. A macro
 output is valid only in the cycle after its access, so the word that leaves
 the macros on the first stall cycle is caught in a holding register beside
 the read register, and the read resumes from it. No beat is lost or
@@ -1022,8 +1025,13 @@ Its request has been dropped, so its commit raises no acknowledge and its DONE
 is never set. A START accepted after the reset raises a new request while that
 update may still run. The clk_dsp side holds such a request until the running
 update has committed, and then starts it with its own snapshot, so two
-settings are never mixed. While the hresetn state is asserted in clk_dsp, no
-update starts.
+settings are never mixed. It copies the snapshot into a register of its own
+when it first sees the request, so a later hresetn or START can neither
+drop the request nor change its setting. A second START, accepted after a
+further hresetn while the first still waits, is queued with its snapshot
+left in the hclk registers. STATUS.BUSY then reads 1 until the queued update
+starts, so no third request can wait. While the hresetn state is asserted in
+clk_dsp, no new request is taken.
 
 The outcome at the ports of each reset, alone and together, is given in
 *Deodar-CDCS Interface*, section 8.
@@ -1576,3 +1584,70 @@ write-enable registers stand at the corners of the work-buffer channels,
 the most crowded place of the layout, in the first cycle after reset
 release. Its patched bench checks the new ID and DONE's timing. Its results
 are in the run record of dry run 01.
+
+14. Release 1.4
+===============
+
+14.1 Scope
+----------
+
+Release 1.4 is the base of section 13 with two mends of its function, laid
+out anew. The cross-fade pipeline stalls only after a beat that was offered
+and not taken (section 3.5), and the clk_dsp side keeps a START that waits
+behind a running update, with its own copy of the snapshot, whatever hresetn
+and later STARTs do (section 7.3, *Deodar-CDCS Interface*, section 8.3). The
+version field reads 0x04. Everything else is the base's: clk_dsp at 667 ps
+and every target of section 12, the outline, pins, pin order and supply grid
+of release 1.3, and the spare clusters and their reach (sections 13.2 to
+13.5), so that the DSP top swaps it in for release 1.3 and a later fix can
+again be made in the metal layers alone.
+
+The held snapshot alone adds 70 registers beside the snapshot register at
+the north edge, each with a select. Of the base's 230 clk_dsp spare
+flip-flops, 16 stand within 50 um (Manhattan) of the snapshot registers'
+centre on base sign-off 01's layout, and the seventieth nearest at 114 um,
+so the change is synthesized and laid out again with the base's flow and
+settings rather than mapped onto the spares. Its figures are listed in the
+README, with the runs that gave them.
+
+14.2 Changes
+------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - cdcs_crossfade
+     - The stall register is loaded with coef_ready | ~coef_valid in place of
+       coef_ready.
+   * - cdcs_cdc
+     - A held request (flag, owner and a 70-bit copy of the snapshot, loaded
+       when the request is first seen while an update runs) and a queued
+       request (flag and owner). The snapshot register takes the held copy or
+       the hclk snapshot. The queued flag reaches hclk through a two-flop
+       synchronizer.
+   * - cdcs_ahb_regs
+     - BUSY includes the synchronized queued flag. The version is 0x04.
+   * - Constraints
+     - The held copy's D pins and the queued flag's synchronizer join the
+       crossings' max-delay lists.
+   * - Spare clusters
+     - Up to six hclk clusters in place of four (section 13.4), because the
+       held request's registers draw the crossing's hclk synchronizers
+       toward the snapshot register, and four clusters left one of them
+       27.2 um from the nearest hclk spare flip-flop.
+
+14.3 Earlier releases
+---------------------
+
+Releases 1.0 to 1.3 differ in both places. Their pipeline stalls on a
+registered copy of coef_ready, so a step whose beat 0 meets coef_ready at 0
+takes 129 edges, and a sink that raises coef_ready one edge after coef_valid
+gets one beat every second edge. Their clk_dsp side keeps a waiting request
+only while req stays 1, and copies the snapshot only when the update starts,
+so a second hresetn drops a START held behind a running update, and a later
+START replaces its setting.

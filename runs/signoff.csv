@@ -65,6 +65,23 @@ cdcs-g150-base,setup_slack_ns,0.001476
 cdcs-g150-base,synth_cells,97963
 cdcs-g150-base,timed_endpoints,79820
 cdcs-g150-base,wire_length_um,611792
+cdcs-r14,bench_bin0_error_lsb,0.000192
+cdcs-r14,bench_coef_error_lsb,1.40263
+cdcs-r14,bench_fade_step_cycles,128
+cdcs-r14,bench_update_cycles,11572
+cdcs-r14,cell_area_um2,16574.3
+cdcs-r14,core_area_um2,53610.1
+cdcs-r14,die_area_um2,55647.1
+cdcs-r14,excepted_endpoints,334
+cdcs-r14,exceptions,12
+cdcs-r14,hold_slack_ns,0.005976
+cdcs-r14,max_delays_ns,0.667
+cdcs-r14,period_ns,0.667
+cdcs-r14,power_mw,279.284
+cdcs-r14,setup_slack_ns,0.031604
+cdcs-r14,synth_cells,98189
+cdcs-r14,timed_endpoints,80124
+cdcs-r14,wire_length_um,615750
 cdcs-rounding,bench_bin0_error_lsb,0.000192
 cdcs-rounding,bench_coef_error_lsb,1.40263
 cdcs-rounding,bench_fade_step_cycles,128

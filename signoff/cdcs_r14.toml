@@ -20,7 +20,7 @@ gds   = "build/g150_r14/src/build/route/final.gds"
 # ------------------------------------------------------------------------------
 
 # The constraints read clk_dsp's period from CDCS_DSP_PERIOD_PS, as the
-# base's block setup gives it (grade/g150_base/block.mk).
+# block setup gives it (grade/g150_r14/block.mk).
 [[mode]]
 name = "func"
 sdc  = ["build/g150_r14/src/constraints/cdcs_func.sdc"]

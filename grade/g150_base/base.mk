@@ -162,7 +162,7 @@ base-signoff: base-route
 # ------------------------------------------------------------------------------
 # Guards of release 1.3
 # ------------------------------------------------------------------------------
-# The base's routed DEF is the fourth line of runs/layout_checksums.md5, and
+# The base's routed DEF is the third line of runs/layout_checksums.md5, and
 # its hand-off set must hold the files of runs/handoff_1_3.manifest. The
 # failing inputs read its DEF and GDS too; handoff-manifests compares the
 # manifest.

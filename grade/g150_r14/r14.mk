@@ -2,7 +2,8 @@
 # r14.mk  Release 1.4, the base with its link and request fixes
 # ------------------------------------------------------------------------------
 # Release 1.4's copy is the base's copy with its patches on top, laid out
-# anew by the copy's flow with the base's block setup, spares included.
+# anew by the copy's flow with its own block setup (grade/g150_r14), the
+# base's with up to six hclk spare clusters.
 
 R14          := build/g150_r14
 R14_SRC      := $(R14)/src
@@ -10,8 +11,7 @@ R14_PATCHES  := $(sort $(wildcard grade/g150_r14/patches/*.patch))
 R14_ROUTE    := $(R14_SRC)/build/route
 R14_FLOW     := $(R14_SRC)/build/flow
 R14_CHECKS   := $(R14)/checks
-R14_MAKE      = $(MAKE) --no-print-directory -C $(R14_SRC) BLOCK=grade/g150_base
-R14_MANIFEST := runs/handoff_1_4.manifest
+R14_MAKE      = $(MAKE) --no-print-directory -C $(R14_SRC) BLOCK=grade/g150_r14
 
 R14_REACH_ARGS = --plan $(R14_FLOW)/spares/plan.tsv --registers $(R14_FLOW)/spares/registers.tsv \
                  $(addprefix --lef ,$(BASE_LEFS)) --max-flop-um $(BASE_MAX_FLOP_UM) \
@@ -181,8 +181,7 @@ r14-release: r14-route
 # ------------------------------------------------------------------------------
 # Guards of release 1.4
 # ------------------------------------------------------------------------------
-# Its routed DEF is a line of runs/layout_checksums.md5, and its hand-off
-# set must hold the files of runs/handoff_1_4.manifest.
+# Its routed DEF is the fourth line of runs/layout_checksums.md5.
 layout-checksums layout-checksums-fails handoff-manifests-fails: r14-route
 
 # ------------------------------------------------------------------------------

@@ -15,12 +15,16 @@ The routed layout of release 1.0 (sign-off 05): work buffers A and B in the
 west and centre, the bank columns Y and X at the east edge, the PLL keep-out
 in the north-west corner.
 
-Four releases stand in this repository, each rebuilt and signed off by
-`make signoff`: 1.0 (tag `v1.0`), revision 1.1 with the butterflies'
-pre-shifts rounded half to even as a functional ECO (tag `v1.1`), 1.2, the
-1.50 GHz grade of revision 1.1 with clk_dsp at 667 ps (tag `v1.2`), and 1.3,
-the grade's ECO-ready base with spare cells and a metal-only ECO flow
-proved by a dry run (tag `v1.3`).
+Five releases stand in this repository: 1.0 (tag `v1.0`), revision 1.1
+with the butterflies' pre-shifts rounded half to even as a functional ECO
+(tag `v1.1`), 1.2, the 1.50 GHz grade of revision 1.1 with clk_dsp at
+667 ps (tag `v1.2`), 1.3, the grade's ECO-ready base with spare cells and a
+metal-only ECO flow proved by a dry run (tag `v1.3`), and 1.4, the base with
+the coefficient link's stall and the STARTs held after hresetn mended, laid
+out anew. `make signoff` rebuilds 1.0, 1.2, the base and 1.4 and signs off
+1.0, the base and 1.4; revision 1.1's ECO, the grade's sign-off and the dry
+run run at commit e7905b8 (`v1.3`), where sign-off 09 signed off all five
+configurations of that time.
 
 ## Release 1.0
 
@@ -266,14 +270,98 @@ The base's routed layout, and its spare clusters over the die (blue
 clk_dsp, red hclk; grey the macros; orange the crowded columns, which hold
 none).
 
+## Release 1.4: the link stall and the held STARTs mended
+
+Release 1.4 is the base of release 1.3 with two mends of its function, laid
+out anew in the same outline (specification, section 14). The cross-fade
+pipeline stalls only in a cycle after one in which a beat was offered and
+not taken, so a step whose beat 0 met coef_ready at 0 transfers its 128
+beats on consecutive edges, and a sink that raises coef_ready one edge after
+coef_valid gets a beat at every edge. A START held behind an update that
+runs after hresetn keeps its request and a copy of its snapshot in clk_dsp,
+whatever hresetn and later STARTs do; one more, accepted after a further
+hresetn, is queued with its snapshot in hclk, and BUSY refuses any START
+beyond those two with REFUSED_BUSY (interface, section 8.3). The ID reads
+version 0x04. Both faults are rows DR-27 and DR-28 of the design review.
+
+Release 1.4 lives in `grade/g150_r14/`: `make r14-copy` applies its three
+patches (RTL, constraints, bench) to the base's copy in
+`build/g150_r14/src`, and the copy's flow runs with `BLOCK=grade/g150_r14`,
+the base's block setup with up to six hclk spare clusters in place of four.
+The held snapshot alone adds
+70 registers beside the snapshot register at the north edge, where only 16
+of the base's 230 clk_dsp spare flip-flops stand within 50 um, so the
+change is laid out again rather than mapped onto the spares.
+
+The figures below come from 1.4 sign-off 05 (`signoff run -j 15
+signoff/cdcs_r14.toml --record`) and 1.4 checks 05 (`make r14-sources
+r14-checks r14-skew-plan r14-reach`) on the layout of 1.4 route 08
+(routed DEF MD5 8e42a5ed), in the working tree at commit b8b8fb9 with the
+changes of the commit after it (`runs/r14_signoff.rst`). Sign-off 05
+ended in SIGNOFF PASS with 29 checks passed, frozen against release 1.3's
+routed DEF included (23.4 minutes, largest process 20.0 GB). Of the
+project checks, the feed points, floorplan, hold-buffer area, SLVT share,
+four-state reset, gated-clock rule, reset alignment, scan shift, routed
+equivalence, views, view comparison and the spares' reach passed. The skew
+plan failed: bank macro X4 and work-buffer macro B1 stand at -44.7 ps at
+SS, 0.3 ps later than the plan's -45 ps. The hand-off set, which carries
+the skew report, was therefore not built, and the base's skew-plan
+comparison was not run. The
+base's figures are those of base sign-off 01 and base checks 01.
+
+The figures of release 1.4 against the base's are listed below.
+
+| Figure | Release 1.4 | Base (1.3) |
+|---|---|---|
+| Setup / hold slack, worst corner and mode | +31.6 ps (SS, func) / +6.0 ps (FF, func, hresetn to u_ahb_regs.error_second) | +1.5 / +4.2 ps |
+| Setup func TT / FF, setup shift SS | +123.2 / +162.3 ps, +5,417.4 ps | |
+| Power at TT on the workload | 279.3 mW | 278.6 mW |
+| Static drop VDD / VSS at TT (limit 3%) | 1.15% / 1.32% | 1.75% / 2.27% |
+| Standard-cell area, placed utilization | 16,574.3 um2, 63.16% | 16,376.0 um2, 63.06% |
+| Synthesized cells | 98,189 | |
+| Hold buffers, SLVT share | 0.94%, 18.57% | 0.77%, 7.88% |
+| gcell edges over the router's reserve | 101 (1.4 route 08) | 141 (base trial 01) |
+| clk_dsp insertion / skew, SS | 316.0 / 27.8 ps | 314.9 / 24.4 ps |
+| clk_dsp insertion / skew, FF | 218.4 / 19.4 ps | 216.9 / 18.7 ps |
+| Macro offsets, SS (plan -60 +- 15 ps) | -50.6 to -44.7 ps, two macros outside | -61.6 to -49.6 ps |
+| Macro offsets, FF (plan -35 +- 15 ps) | -41.8 to -34.8 ps | -49.8 to -40.7 ps |
+| Worst clock-pin slew at SS (limit 320 ps) | 318.7 ps, scan-enable tree | |
+| Spares | 115 clk_dsp and 6 hclk clusters, 2,167 cells, 248.1 um2, 1.50% | 115 and 4, 2,133 cells, 1.49% |
+| Farthest register from a spare flip-flop, clk_dsp / hclk (limit 24 um) | 21.1 / 18.4 um | 21.3 / 16.8 um |
+| Frozen against release 1.3: ports, pins, pin order, outline, M8, V8, M9 | 0 changes each | |
+| Update time, fade step | 11,572 / 128 cycles | 11,572 / 128 cycles |
+| Mutants, all / control | 28 of 30, 17 of 20 | 28 of 30, 18 of 20 |
+
+The bench's twelve runs pass on the patched copy. On the base's RTL,
+ready_after_valid fails on the step timing ('expected E+1 and E+128', 255
+and 129 edges) and held_starts on the lost STARTs ('never ran'), which
+`make r14-bench-fails` checks in CI; `make r14-lanes` runs ready_beat0,
+held_starts and the workload at 2 and 8 lanes, and they pass. Release 1.4's
+datasheet is `doc/integration_r14.rst`, with its tables and its drop, power
+and clock figures generated from 1.4 sign-off 05.
+
+![Routed layout of release 1.4](doc/images/routed_1_4.png)
+
+Revision 1.1's ECO, the sign-off of 1.1 and of the grade (whose frozen
+check reads 1.1's ECO layout), the grade's layout and frozen checks, and
+the metal-only ECO flow with its dry run (`eco/metal.mk`, `eco/dry_run/`)
+are not needed by release 1.4's layout. They stay in the tree, outside
+`make signoff` and CI, and run at commit e7905b8 (tag `v1.3`), where
+sign-off 09 ran them all.
+
 ## Status
 
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
 1.1"), its 1.50 GHz grade as 1.2 (see "Release 1.2"), and the grade's
-ECO-ready base as 1.3 (see "Release 1.3"). The figures of this README come
-from the runs that each names; the latest, sign-off 09 and base release run
-01, are of commit 400fec3, and base sign-off 01 and dry run 01 of the
-working tree at commit f8243cb. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
+ECO-ready base as 1.3 (see "Release 1.3"). Release 1.4 (see "Release 1.4")
+is signed off (1.4 sign-off 05, SIGNOFF PASS) but not released: its skew
+plan misses by 0.3 ps at two macros, so its hand-off set is not built, and
+it is not tagged. The figures
+of this README come from the runs that each names; the latest, 1.4
+sign-off 05 and 1.4 checks 05, are of the working tree at commit b8b8fb9
+with the changes of the commit after it, sign-off 09 and base release run
+01 of commit 400fec3, and base sign-off 01 and dry run 01 of the working
+tree at commit f8243cb. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
 in SIGNOFF PASS with 29 checks passed, lock, goals and record included.
 frozen, antenna, rebuilt, levels and faults had nothing to judge. The
@@ -476,10 +564,42 @@ resets and scan.
   in the dry run's copy `arith_tb` fails the same way. Revision 1.1's
   bench patch changes only the top-level bench, and the base's patch only
   the unit benches' source lists, so these two benches were never brought
-  to the new rounding and ID. CI runs the six in the main tree.
+  to the new rounding and ID. CI runs the six in the main tree. Release
+  1.4's bench patch brings periph_ahb_regs, periph_handshake and
+  periph_fourstate to the new port and ID, and in its copy five of the six
+  pass; `arith_tb` fails there the same way (`make unit-benches
+  UNIT_ROOT=build/g150_r14/src`, run on the patched tree before its
+  commit).
 * `make signoff` with its five configurations took 149.7 minutes from a
   clean clone (sign-off 09), and a first call was stopped after its stamps
-  raced, as `runs/signoff_09.rst` gives.
+  raced, as `runs/signoff_09.rst` gives. Since release 1.4 it builds four
+  layouts and signs off three; that call has not been run, nor `make
+  signoff-newest`, nor CI on a clean clone of a commit with release 1.4.
+  Since release 1.4's skew plan misses, its checks stage and hand-off set
+  would fail there. The working tree rebuilt all four recorded DEFs byte
+  for byte (`md5sum -c runs/layout_checksums.md5`).
+* Release 1.4 (`runs/r14_signoff.rst`): its skew plan misses at SS for bank
+  macro X4 and work-buffer macro B1 (-44.7 ps against the plan's -60 +- 15
+  ps), so `make r14-checks` fails and release 1.4 has no hand-off set. Four
+  further layouts were tried and dropped (`runs/r14_signoff.rst`): a BUFx6f
+  delay cell on the macro branch met the plan only with an ECO that moves
+  X4's leaf buffer, but its sign-off failed on scan-enable slew (327.6 ps at
+  SS against 320) and on a shift hold of -1.5 ps; moving the leaves of X4
+  and B1 on this layout mended X4 (-46.6 ps) and made B1 later
+  (-43.4 ps). The worst clock-pin slew that passed, 318.7 ps at the
+  scan-enable tree, leaves 1.3 ps. The worst hold is +6.0 ps at FF, on the
+  hresetn input.
+* Release 1.4's mutant check caught 28 of 30 and 17 of 20 control
+  mutants (1.4 sign-off 05), above the limits. Besides revision 1.1's
+  survivors above, one new control mutant survives: the queued flag held
+  at 0 in the start condition of a new request (cdcs_cdc, launch_new). A
+  new request can meet a queued one only if a START is accepted while the
+  queued flag has not yet reached BUSY, and hresetn's minimum of four hclk
+  cycles covers that synchronizer, so no input within the specification
+  reaches it; the RTL assertion on that state never fired, and no proof
+  was tried.
+* Release 1.4 has no hand-off set and no recorded manifest: the hand-off
+  set carries the skew report, which stops on the plan's miss above.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -512,9 +632,9 @@ ImageMagick (`convert`) as well.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the unit benches and their failing input, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `dry-ci` |
-| `make signoff` | The prerequisites, then every configuration rebuilt from a clean checkout and signed off (1.0, 1.1, 1.2, the base and the dry run), in two phases: first the flows of 1.0, the grade and the base, revision 1.1's ECO and the dry run's, each configuration's project checks, views and hand-off set, and the checksums and manifests of the four released layouts, two stages at a time; then the five whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
-| `make signoff-newest` | The newest release alone: `make base-signoff` (the base's whole sign-off, feed points, checks, views, hand-off set, skew plan and the spares' reach) and the checksums and manifests of all four layouts. It rebuilds the layouts and hand-off sets of 1.0, 1.1 and 1.2 (`make g150-handoff` for the grade's) for their checksums and manifests, but leaves out their whole sign-off runs, their project checks and revision 1.1's proofs and model tests: `make signoff-release-1-0`, `make rounding-signoff` and `make g150-signoff`, or `make signoff`, run those. It has not been run since it took the base in place of the grade |
+| `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the unit benches and their failing input, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `r14-ci` |
+| `make signoff` | The prerequisites, then the layouts of 1.0, 1.2, the base and 1.4 rebuilt from a clean checkout, and 1.0, the base and 1.4 signed off, in two phases: first the four flows, each one's project checks, views and hand-off set, and the checksums and manifests of the four layouts, two stages at a time; then the three whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
+| `make signoff-newest` | The newest release alone: `make r14-signoff` (1.4's whole sign-off, feed points, checks, views, hand-off set, skew plan and the spares' reach), the checksums of all four layouts and the manifests of the three hand-off sets. It rebuilds the layouts and hand-off sets of 1.0, 1.2 and the base (`make g150-handoff` and `make base-handoff`) for their checksums and manifests, but leaves out their whole sign-off runs and project checks: `make signoff-release-1-0` and `make base-signoff`, or `make signoff`, run those |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
@@ -531,15 +651,15 @@ ImageMagick (`convert`) as well.
 | `make views-compare` | Each view's port timing against flat timing of the same database and corner (`build/views/views_vs_flat.rpt`) |
 | `make handoff` | The hand-off set in `build/handoff/` with its manifest (`HANDOFF_RUN` names the run), checked complete and against the RTL's ports (`handoff-fails` sees the check reject bad sets) |
 | `make integration-tables RUN=NAME` | Regenerates the datasheet's tables (`doc/integration_tables.rst`) from the routed DEF, the abstract, the func views and the scan chains (`integration-tables-fails` sees the generator reject bad inputs) |
-| `make rounding-eco` | Revision 1.1: the patched copy, its synthesis, the reference netlist of spliced cones and the ECO on release 1.0's routed layout, in `build/rounding/` |
+| `make rounding-eco` | At commit e7905b8 (release 1.3): revision 1.1's patched copy, its synthesis, the reference netlist of spliced cones and the ECO on release 1.0's routed layout, in `build/rounding/` |
 | `make rounding-compare` | Cells added, removed, resized and moved, nets rerouted, and the clock nets' wiring against release 1.0's (fails if a clock wire moved) |
-| `make rounding-signoff` | The whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout (`make signoff` runs it after release 1.0's) |
-| `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding, function checks, the ECO through detailed routing, the layout and frozen checks, and the equivalence proofs |
-| `make layout-checksums` | Release 1.0's routed DEF, revision 1.1's ECO DEF, release 1.2's routed DEF and the base's routed DEF against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected) |
-| `make handoff-manifests` | The four hand-off sets against the manifests recorded from rebuilds of v1.1 (1.0 and 1.1) and v1.2 (1.2) and from sign-off 09's clean build (the base), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for 1.0, 1.2 and the base) |
+| `make rounding-signoff` | At commit e7905b8: the whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout |
+| `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding and function checks. Its ECO, layout, frozen and equivalence checks run at commit e7905b8 |
+| `make layout-checksums` | The routed DEFs of 1.0, 1.2, the base and 1.4 against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected). Revision 1.1's ECO DEF is compared at commit e7905b8 |
+| `make handoff-manifests` | The hand-off sets of 1.0, 1.2 and the base against the manifests recorded from rebuilds of v1.1 (1.0) and v1.2 (1.2) and from sign-off 09's clean build (the base), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for each). Release 1.4 has no hand-off set yet |
 | `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
-| `make g150-signoff` | The whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
-| `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS, and sign-off's layout and frozen checks |
+| `make g150-signoff` | At commit e7905b8, since its frozen check reads revision 1.1's ECO layout: the whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
+| `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS and the datasheet generator's failing inputs. Its layout and frozen checks (`make g150-layout`) run at commit e7905b8 |
 | `make g150-integration-tables RUN=NAME`, `make g150-picture` | The grade's datasheet tables (`doc/g150/integration_tables.rst`) and its layout picture |
 | `make g150-datasheet-figures RUN=NAME` | The grade datasheet's drop, power and clock figures (`doc/g150/datasheet_figures.rst`) from the grade's whole sign-off run, its skew report and revision 1.1's sign-off run (`datasheet-figures-fails` sees the generator reject seven damaged inputs) |
 | `make base-place`, `make base-route` | Release 1.3: the base's copy in `build/g150_base/src` and its flow with the spare clusters, to placement or to GDS, with `BLOCK=grade/g150_base` |
@@ -548,8 +668,15 @@ ImageMagick (`convert`) as well.
 | `make base-integration-tables RUN=NAME`, `make base-datasheet-figures RUN=NAME` | The base datasheet's tables and its drop, power and clock figures (`doc/g150_base/`) |
 | `make base-release` | The base's release run (`--release`) on the layout of `make base-route`, in `build/signoff/cdcs_g150_base_release` |
 | `make base-ci` | The base's part of `make ci`: sign-off's function checks, its flow to GDS and the spares' reach with its failing input |
-| `make dry-eco`, `make dry-checks` | The dry run: its patched copy and synthesis, the reference and cones (`dry-splice`), the metal-only ECO on the base's routed layout in `build/dry_run/eco/`, then its cells and clock wiring against the base (`dry-compare`), four-state, reset, scan and skew-plan checks |
-| `make dry-ci` | The dry run's part of `make ci`: sign-off's function checks, the ECO, the comparison with the base, and the failing inputs of the mapping (`dry-map-fails`, every spare out of reach) and of the wiring splice (`route-changed-fails`) |
+| `make base-handoff` | The base's views and hand-off set alone, for the manifests' comparison |
+| `make r14-place`, `make r14-route` | Release 1.4: its copy in `build/g150_r14/src` (the base's copy with `grade/g150_r14/patches/`) and its flow with the base's block setup and spare clusters, to placement or to GDS |
+| `make r14-signoff` | The whole sign-off of `signoff/cdcs_r14.toml`, then the feed points (`r14-sources`), every project check, the views and the hand-off set (`r14-checks`), the skew plan against the base's (`r14-skew-plan`) and the spares' reach (`r14-reach`) |
+| `make r14-bench-fails`, `make r14-lanes` | The runs ready_beat0 and held_starts fail, each with its own message, on the base's RTL (the RTL patch taken back); the two runs and the workload pass at 2 and 8 lanes |
+| `make r14-release` | Release 1.4's release run (`--release`) in `build/signoff/cdcs_r14_release` |
+| `make r14-ci` | Release 1.4's part of `make ci`: sign-off's function checks, `r14-bench-fails`, `r14-lanes`, its flow to GDS and the spares' reach |
+| `make r14-integration-tables RUN=NAME`, `make r14-datasheet-figures RUN=NAME`, `make r14-picture` | Release 1.4's datasheet tables and figures (`doc/g150_r14/`) and its layout picture |
+| `make dry-eco`, `make dry-checks` | At commit e7905b8 (`eco/metal.mk` is not read by the Makefile since): the dry run: its patched copy and synthesis, the reference and cones (`dry-splice`), the metal-only ECO on the base's routed layout in `build/dry_run/eco/`, then its cells and clock wiring against the base (`dry-compare`), four-state, reset, scan and skew-plan checks |
+| `make dry-ci` | At commit e7905b8, the dry run's part of that commit's `make ci`: sign-off's function checks, the ECO, the comparison with the base, and the failing inputs of the mapping (`dry-map-fails`, every spare out of reach) and of the wiring splice (`route-changed-fails`) |
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
