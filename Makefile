@@ -953,8 +953,8 @@ layout-checksums-fails: $(ROUTE)/final.gds
 # flow/manifest.py in a rebuild of v1.1, runs/handoff_1_2.manifest from a
 # rebuild of v1.2, and runs/handoff_1_3.manifest from the clean build of
 # sign-off 09). For each, a manifest with one file's checksum changed and a
-# GDS with one coordinate moved must fail the comparison. Release 1.4 has no
-# recorded hand-off set: its skew plan misses, so its set is not built.
+# GDS with one coordinate moved must fail the comparison. Release 1.4's set
+# is built by its checks, but no manifest of it is recorded yet.
 # Revision 1.1's set is compared at commit e7905b8 (release 1.3).
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:

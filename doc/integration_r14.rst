@@ -24,7 +24,7 @@ The tables marked as generated below are written by ``make
 r14-integration-tables`` from release 1.4's routed DEF, its views and its
 scan stitching record, and the drop, power and clock figures by ``make
 r14-datasheet-figures`` from its whole sign-off run and its skew report;
-each names the run it was read from (1.4 sign-off 05).
+each names the run it was read from (1.4 sign-off 06).
 
 2. Outline and Placement
 ========================
@@ -39,7 +39,7 @@ is listed below (generated).
 
 Sign-off's frozen check found no change against release 1.3's routed DEF in
 the ports, the pin shapes, the pin order, the outline, and all that M8, V8
-and M9 carry (1.4 sign-off 05).
+and M9 carry (1.4 sign-off 06).
 
 3. Pins
 =======

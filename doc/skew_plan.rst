@@ -56,6 +56,16 @@ buffers behind u_clock_mux_hclk so that its registers arrive with clk_dsp's,
 because in mode shift both trees carry clk_scan, so the paths between the two
 domains become paths of one clock. No scan chain crosses between them.
 
+The tree stage sizes the branch on estimated wires, one buffer size at a
+time, so the routed offsets can end near an edge of the plan. A block setup
+may therefore name clock cells for a trim (``clock_trim_cells``): the func
+repair round on the routed layout gives each named cell the threshold
+flavor of the same outline and pins that leaves the worst macro furthest
+inside the plan at both corners, before any repair, and no wire or cell
+moves. Release 1.0, the grade and the base name none. Release 1.4 names the
+trunk's last buffer, which drives the register tree and not the macro
+branch (*Deodar-CDCS Specification*, section 14).
+
 2. Achieved Values
 ==================
 

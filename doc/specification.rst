@@ -1640,6 +1640,13 @@ The changes are listed below.
        held request's registers draw the crossing's hclk synchronizers
        toward the snapshot register, and four clusters left one of them
        27.2 um from the nearest hclk spare flip-flop.
+   * - Clock trim
+     - The trunk's last buffer, which drives the register tree and not the
+       macro branch, may take another threshold flavor of its outline in the
+       func repair round on the routed layout, chosen for the worst macro
+       offset of section 12.4 at SS and FF; no wire or cell moves. The tree
+       stage left two macros 0.3 ps past the plan's edge at SS, and the LVT
+       flavor in place of SLVT brings them inside it.
 
 14.3 Earlier releases
 ---------------------

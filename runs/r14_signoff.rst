@@ -1,16 +1,17 @@
 .. ----------------------------------------------------------------------------
-.. r14_signoff.rst  Release 1.4 routes 01 to 08 and sign-offs 01 to 05
+.. r14_signoff.rst  Release 1.4 routes 01 to 09 and sign-offs 01 to 06
 .. ----------------------------------------------------------------------------
 
 ==========================================================
-Release 1.4: routes 01 to 08 and 1.4 sign-offs 01 to 05
+Release 1.4: routes 01 to 09 and 1.4 sign-offs 01 to 06
 ==========================================================
 
 Release 1.4 mends two faults of release 1.3's function, seen at the ports in
 simulation at 2, 4 and 8 lanes (design review, DR-27 and DR-28), and is laid
 out anew in the base's outline. Every run below was made in the main working
-tree between commits 8034f60 and b8b8fb9 and the commit after it, at the
-pinned thread counts (flows at 8, sign-off at 15), with at most the
+tree between commits 8034f60 and b8b8fb9 and the commit after it (routes 01
+to 08, sign-offs 01 to 05), or at commit 1378c7a with the changes of the
+commit after it (route 09, sign-off 06), at the pinned thread counts (flows at 8, sign-off at 15), with at most the
 project checks or a second flow beside a sign-off run.
 
 1. The faults and their mends
@@ -132,40 +133,98 @@ The runs in order are listed below.
        scan-enable slew 318.7 ps at SS. 1.4 checks 05: every check passed but
        the skew plan (X4 and B1 at -44.7 ps at SS) and the hand-off set,
        which stops on the skew report
+   * - 1.4 route 09
+     - route 08's flow with a clock trim in the func ECO round
+       (``clock_trim_cells`` in ``grade/g150_r14/settings.tcl``): the
+       trunk's last buffer, clk_trunk_end, may take another threshold
+       flavor of BUFx24, its outline and pins unchanged
+     - every stage up to the func ECO as route 08 (101 gcell edges over
+       the reserve at global route). The trim read the worst macro's
+       margin to the plan at SS and FF as -0.3 ps for SLVT, 5.0 ps for
+       LVT and 2.4 ps for RVT, and kept LVT; the func round then had
+       nothing to repair (setup +23.4 ps at SS, hold +6.4 ps at FF, the
+       flow's extraction). Routed DEF MD5 cb66a074
+   * - 1.4 sign-off 06
+     - ``--record`` on route 09, with 1.4 checks 06 beside it
+     - SIGNOFF PASS, 29 checks, 24.0 minutes, largest process 20.4 GB:
+       setup +31.6 ps, hold +6.0 ps, 279.3 mW, drop 1.15% / 1.32%, the
+       scan-enable slew 318.7 ps at SS, as in sign-off 05. 1.4 checks 06:
+       every check passed, the skew plan (macros -55.9 to -50.0 ps at SS
+       and -43.6 to -36.6 ps at FF, least margin 5.0 ps), the skew-plan
+       comparison with the base and the hand-off set included
 
 The layouts of routes 04 to 07 took changes to the shared clock-tree and
 ECO scripts, through parameters whose defaults kept the earlier layouts:
 the base's routed DEF came out byte for byte (c02d3ef7) after each, and
 release 1.0's and the grade's after route 07. Those changes were taken out
-with route 08, and the shared scripts are as at commit b8b8fb9.
+with route 08.
 
-4. What stays open
-==================
+4. The clock trim of route 09
+=============================
 
-Release 1.4 is signed off (1.4 sign-off 05), but its skew plan misses by
-0.3 ps at two macros at SS, so ``make r14-checks`` and its hand-off set
-fail, and it has no recorded manifest. The skew-plan comparison with the
-base was not run on route 08. The closest tried fixes are in the table
-above. Each traded the miss for a sign-off failure, or moved one macro the
-wrong way. None was signed off, and their scripts were taken out again.
+On route 08 the macros sat from -50.6 to -44.7 ps at SS, 11 ps later than
+the plan's -60 on average, and from -41.8 to -34.8 ps at FF. The tree stage
+had chosen the macro root (BUFx6f behind one BUFx2 delay buffer) for the
+smaller of the two corners' misses, -48.2 ps at SS and -41.1 ps at FF on
+estimated wires, because the branch scales from SS to FF unlike the
+register tree. Routing then spread the 24 macros over 5.9 ps, and X4 and B1
+ended 4 ps later than the mean. Routes 05 to 07 showed that moving or
+sizing single leaves shifts one macro at a time and disturbs the wires
+around it, scan enable included.
 
-The last lines of 1.4 sign-off 05:
+A uniform shift of the whole macro branch against the registers needs no
+such change: the trunk's last buffer (clk_trunk_end) drives the register
+tree alone, since the macro branch is tapped ahead of it, and the kit's
+BUFx24 has the same outline and pins in SLVT, LVT and RVT. The shared ECO
+script now takes a block setting, ``clock_trim_cells``; in the func round
+it tries each flavor on the routed, extracted layout and keeps the one that
+leaves the worst macro furthest inside the plan at SS and FF, before any
+repair. Release 1.0, the grade and the base name no cell, and their routed
+DEFs came out byte for byte with the new script (``md5sum -c
+runs/layout_checksums.md5``: b1dc947c, 5fdf53a4, c02d3ef7).
+
+LVT in place of SLVT moved the clk_dsp register mean from 303.0 to
+308.3 ps at SS and from 208.3 to 210.0 ps at FF, and the macro offsets by
+the same amounts. Port budgets count from the mean arrival, so the port
+paths kept their slack, and hclk, which does not pass that buffer, stayed
+at 291.7 ps (SS). The clk_dsp registers now arrive 16.6 ps after the hclk
+registers at SS, where the tree stage aims at 10 ps; shift mode times the
+paths between the two trees, and its worst hold stayed +6.4 ps at FF.
+
+5. Results and what stays open
+==============================
+
+Release 1.4 is signed off on route 09 (1.4 sign-off 06), and every project
+check passed on that layout (1.4 checks 06), the skew plan, its comparison
+with the base and the hand-off set included. Its hand-off manifest is not
+yet recorded from a clean build, and ``make signoff`` has not been run on a
+clean clone of a commit with release 1.4.
+
+The last lines of 1.4 sign-off 06:
 
 .. code-block:: text
 
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        45 of 45 items passed
-    PASS  frozen       7 of 7 items passed
-    PASS  routing      6 of 6 items passed
+    PASS  electrical   13 of 13 items passed, 679 s
+    PASS  slack        45 of 45 items passed, 694 s
+    PASS  frozen       7 of 7 items passed, 495 s
+    PASS  routing      6 of 6 items passed, 1403 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS cdcs-r14: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The skew report of 1.4 checks 05:
+The skew-plan comparison of 1.4 checks 06:
 
 .. code-block:: text
 
-    clk_dsp ss insertion                   316.0 ps  <= 380           pass
-    clk_dsp ss skew                         27.8 ps  <= 60            pass
+    clk_dsp ss insertion                  314.9    321.4    +6.5  <= 380       pass
+    clk_dsp ss skew                        24.4     27.9    +3.5  <= 60        pass
+    SS, 24 macros, bound -75 to -45 ps: base -61.6 to -49.6 (margin 4.6), 1.4 -55.9 to -50.0 (margin 5.0)
+    FF, 24 macros, bound -50 to -20 ps: base -49.8 to -40.7 (margin 0.2), 1.4 -43.6 to -36.6 (margin 6.4)
+    skew_plan: 64 figures, 0 outside the plan in 1.4
+
+Route 08's skew report (1.4 checks 05), before the trim:
+
+.. code-block:: text
+
     u_bank_memory.gen_bank_x[4] ss         -44.7 ps  -60 +- 15        FAIL
     u_work_memory.gen_buffer_b[1] ss       -44.7 ps  -60 +- 15        FAIL
     skew_report: 2 item(s) outside the plan

@@ -77,7 +77,7 @@ cdcs-r14,exceptions,12
 cdcs-r14,hold_slack_ns,0.005976
 cdcs-r14,max_delays_ns,0.667
 cdcs-r14,period_ns,0.667
-cdcs-r14,power_mw,279.284
+cdcs-r14,power_mw,279.277
 cdcs-r14,setup_slack_ns,0.031604
 cdcs-r14,synth_cells,98189
 cdcs-r14,timed_endpoints,80124

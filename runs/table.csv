@@ -36,3 +36,4 @@ g150_signoff_04,grade copy of 400fec3,4,signed off at 667 ps,20.9,0.0,5481.1,5.1
 base_signoff_02,base copy of 400fec3,4,signed off at 667 ps,1.5,0.0,5479.8,4.2,0 (141 edges over reserve; base trial 01),0,16376,107309,signoff_09.rst
 dry_signoff_03,dry-run copy of 400fec3 (metal-only ECO on the base),4,signed off at 667 ps (not a release),1.2,0.0,5479.9,4.1,metal-only ECO route of 54 nets on the base's,0,16376,107309,signoff_09.rst
 r14_signoff_05,base copy of b8b8fb9 with grade/g150_r14 patches (working tree),4,signed off at 667 ps (skew plan missed by 0.3 ps),31.6,0.0,5417.4,6.0,0 (101 edges over reserve),0,16574,108182,r14_signoff.rst
+r14_signoff_06,base copy of 1378c7a with grade/g150_r14 patches and clock trim (working tree),4,signed off at 667 ps (every project check passed),31.6,0.0,5416.8,6.0,0 (101 edges over reserve),0,16574,108182,r14_signoff.rst

@@ -287,26 +287,29 @@ version 0x04. Both faults are rows DR-27 and DR-28 of the design review.
 Release 1.4 lives in `grade/g150_r14/`: `make r14-copy` applies its three
 patches (RTL, constraints, bench) to the base's copy in
 `build/g150_r14/src`, and the copy's flow runs with `BLOCK=grade/g150_r14`,
-the base's block setup with up to six hclk spare clusters in place of four.
+the base's block setup with up to six hclk spare clusters in place of four
+and a clock trim in the func repair round: the trunk's last buffer, which
+drives the register tree and not the macro branch, takes the threshold
+flavor of the same outline and pins that leaves the worst macro furthest
+inside the skew plan (LVT in place of SLVT), so that no cell or wire moves.
 The held snapshot alone adds
 70 registers beside the snapshot register at the north edge, where only 16
 of the base's 230 clk_dsp spare flip-flops stand within 50 um, so the
 change is laid out again rather than mapped onto the spares.
 
-The figures below come from 1.4 sign-off 05 (`signoff run -j 15
-signoff/cdcs_r14.toml --record`) and 1.4 checks 05 (`make r14-sources
-r14-checks r14-skew-plan r14-reach`) on the layout of 1.4 route 08
-(routed DEF MD5 8e42a5ed), in the working tree at commit b8b8fb9 with the
-changes of the commit after it (`runs/r14_signoff.rst`). Sign-off 05
+The figures below come from 1.4 sign-off 06 (`signoff run -j 15
+signoff/cdcs_r14.toml --record`) and 1.4 checks 06 (`make r14-sources
+r14-checks r14-skew-plan r14-reach`) on the layout of 1.4 route 09
+(routed DEF MD5 cb66a074), in the working tree at commit 1378c7a with the
+changes of the commit after it (`runs/r14_signoff.rst`). Sign-off 06
 ended in SIGNOFF PASS with 29 checks passed, frozen against release 1.3's
-routed DEF included (23.4 minutes, largest process 20.0 GB). Of the
-project checks, the feed points, floorplan, hold-buffer area, SLVT share,
-four-state reset, gated-clock rule, reset alignment, scan shift, routed
-equivalence, views, view comparison and the spares' reach passed. The skew
-plan failed: bank macro X4 and work-buffer macro B1 stand at -44.7 ps at
-SS, 0.3 ps later than the plan's -45 ps. The hand-off set, which carries
-the skew report, was therefore not built, and the base's skew-plan
-comparison was not run. The
+routed DEF included (24.0 minutes, largest process 20.4 GB). Every
+project check passed: the feed points, floorplan, skew plan, the skew-plan
+comparison with the base, hold-buffer area, SLVT share, four-state reset,
+gated-clock rule, reset alignment, scan shift, routed equivalence, views,
+view comparison, the hand-off set and the spares' reach. Route 08, with
+the SLVT trunk buffer, had left bank macro X4 and work-buffer macro B1
+0.3 ps past the plan's -45 ps at SS (1.4 sign-off 05 and checks 05). The
 base's figures are those of base sign-off 01 and base checks 01.
 
 The figures of release 1.4 against the base's are listed below.
@@ -314,17 +317,18 @@ The figures of release 1.4 against the base's are listed below.
 | Figure | Release 1.4 | Base (1.3) |
 |---|---|---|
 | Setup / hold slack, worst corner and mode | +31.6 ps (SS, func) / +6.0 ps (FF, func, hresetn to u_ahb_regs.error_second) | +1.5 / +4.2 ps |
-| Setup func TT / FF, setup shift SS | +123.2 / +162.3 ps, +5,417.4 ps | |
+| Setup func TT / FF, setup shift SS | +123.3 / +161.5 ps, +5,416.8 ps | |
 | Power at TT on the workload | 279.3 mW | 278.6 mW |
 | Static drop VDD / VSS at TT (limit 3%) | 1.15% / 1.32% | 1.75% / 2.27% |
 | Standard-cell area, placed utilization | 16,574.3 um2, 63.16% | 16,376.0 um2, 63.06% |
 | Synthesized cells | 98,189 | |
 | Hold buffers, SLVT share | 0.94%, 18.57% | 0.77%, 7.88% |
-| gcell edges over the router's reserve | 101 (1.4 route 08) | 141 (base trial 01) |
-| clk_dsp insertion / skew, SS | 316.0 / 27.8 ps | 314.9 / 24.4 ps |
-| clk_dsp insertion / skew, FF | 218.4 / 19.4 ps | 216.9 / 18.7 ps |
-| Macro offsets, SS (plan -60 +- 15 ps) | -50.6 to -44.7 ps, two macros outside | -61.6 to -49.6 ps |
-| Macro offsets, FF (plan -35 +- 15 ps) | -41.8 to -34.8 ps | -49.8 to -40.7 ps |
+| gcell edges over the router's reserve | 101 (1.4 route 09) | 141 (base trial 01) |
+| clk_dsp insertion / skew, SS | 321.4 / 27.9 ps | 314.9 / 24.4 ps |
+| clk_dsp insertion / skew, FF | 220.3 / 19.5 ps | 216.9 / 18.7 ps |
+| Macro offsets, SS (plan -60 +- 15 ps) | -55.9 to -50.0 ps | -61.6 to -49.6 ps |
+| Macro offsets, FF (plan -35 +- 15 ps) | -43.6 to -36.6 ps | -49.8 to -40.7 ps |
+| hclk register mean against clk_dsp's, SS | -16.6 ps | |
 | Worst clock-pin slew at SS (limit 320 ps) | 318.7 ps, scan-enable tree | |
 | Spares | 115 clk_dsp and 6 hclk clusters, 2,167 cells, 248.1 um2, 1.50% | 115 and 4, 2,133 cells, 1.49% |
 | Farthest register from a spare flip-flop, clk_dsp / hclk (limit 24 um) | 21.1 / 18.4 um | 21.3 / 16.8 um |
@@ -338,7 +342,7 @@ and 129 edges) and held_starts on the lost STARTs ('never ran'), which
 `make r14-bench-fails` checks in CI; `make r14-lanes` runs ready_beat0,
 held_starts and the workload at 2 and 8 lanes, and they pass. Release 1.4's
 datasheet is `doc/integration_r14.rst`, with its tables and its drop, power
-and clock figures generated from 1.4 sign-off 05.
+and clock figures generated from 1.4 sign-off 06.
 
 ![Routed layout of release 1.4](doc/images/routed_1_4.png)
 
@@ -354,11 +358,12 @@ sign-off 09 ran them all.
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
 1.1"), its 1.50 GHz grade as 1.2 (see "Release 1.2"), and the grade's
 ECO-ready base as 1.3 (see "Release 1.3"). Release 1.4 (see "Release 1.4")
-is signed off (1.4 sign-off 05, SIGNOFF PASS) but not released: its skew
-plan misses by 0.3 ps at two macros, so its hand-off set is not built, and
-it is not tagged. The figures
+is signed off (1.4 sign-off 06, SIGNOFF PASS) and passes every project
+check, its hand-off set included, in the working tree; it is not released
+yet: `make signoff` has not been run on a clean clone of a commit with it,
+its hand-off manifest is not recorded, and it is not tagged. The figures
 of this README come from the runs that each names; the latest, 1.4
-sign-off 05 and 1.4 checks 05, are of the working tree at commit b8b8fb9
+sign-off 06 and 1.4 checks 06, are of the working tree at commit 1378c7a
 with the changes of the commit after it, sign-off 09 and base release run
 01 of commit 400fec3, and base sign-off 01 and dry run 01 of the working
 tree at commit f8243cb. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
@@ -539,11 +544,10 @@ resets and scan.
   revision 1.1, answered as above, and no bench patch of its own.
 * CI (`.ci/run`, empty HOME) on a clean clone of commit e7905b8, the
   tagged commit of release 1.3, passed in 120.1 minutes with nothing beside
-  it, at the bound of about 120 minutes and 10.2 minutes more than at
-  8fe36ce, of which the new targets add about two by estimate; the next
-  addition to CI must move a flow to `make signoff`. Its four routed DEFs
-  equalled their checksums and the dry run's DEF came out byte-identical
-  (d50fb079). The commit after it changes only this README.
+  it, at the bound of about 120 minutes. With revision 1.1's ECO, the
+  grade's sign-off and the dry run out of it and release 1.4 in, CI on a
+  clean clone of commit 1378c7a passed in 71.3 minutes. Its four routed
+  DEFs equalled their checksums there.
 * Release 1.3, the ECO-ready base (`runs/base_signoff_01.rst`,
   `runs/signoff_09.rst`): setup at SS is +1.5 ps, against +20.9 ps for
   release 1.2; the worst VSS drop is 2.27%, which leaves the top's grid
@@ -574,23 +578,19 @@ resets and scan.
   clean clone (sign-off 09), and a first call was stopped after its stamps
   raced, as `runs/signoff_09.rst` gives. Since release 1.4 it builds four
   layouts and signs off three; that call has not been run, nor `make
-  signoff-newest`, nor CI on a clean clone of a commit with release 1.4.
-  Since release 1.4's skew plan misses, its checks stage and hand-off set
-  would fail there. The working tree rebuilt all four recorded DEFs byte
-  for byte (`md5sum -c runs/layout_checksums.md5`).
-* Release 1.4 (`runs/r14_signoff.rst`): its skew plan misses at SS for bank
-  macro X4 and work-buffer macro B1 (-44.7 ps against the plan's -60 +- 15
-  ps), so `make r14-checks` fails and release 1.4 has no hand-off set. Four
-  further layouts were tried and dropped (`runs/r14_signoff.rst`): a BUFx6f
-  delay cell on the macro branch met the plan only with an ECO that moves
-  X4's leaf buffer, but its sign-off failed on scan-enable slew (327.6 ps at
-  SS against 320) and on a shift hold of -1.5 ps; moving the leaves of X4
-  and B1 on this layout mended X4 (-46.6 ps) and made B1 later
-  (-43.4 ps). The worst clock-pin slew that passed, 318.7 ps at the
-  scan-enable tree, leaves 1.3 ps. The worst hold is +6.0 ps at FF, on the
-  hresetn input.
+  signoff-newest`. The working tree rebuilt all four recorded DEFs byte
+  for byte with the clock trim in the shared ECO script (`md5sum -c
+  runs/layout_checksums.md5`), release 1.4's being route 09's.
+* Release 1.4 (`runs/r14_signoff.rst`): the worst clock-pin slew, 318.7 ps
+  at the scan-enable tree at SS, leaves 1.3 ps to the limit of 320, and the
+  worst hold is +6.0 ps at FF, on the hresetn input (1.4 sign-off 06). The
+  skew plan holds with a least margin of 5.0 ps, through the trunk buffer's
+  LVT flavor. That flavor also puts the clk_dsp registers 16.6 ps after the
+  hclk registers at SS (11.3 ps with SLVT), where the tree stage aims at
+  10 ps; no check holds that figure, and shift mode, which times the paths
+  between the two trees, passed in sign-off 06.
 * Release 1.4's mutant check caught 28 of 30 and 17 of 20 control
-  mutants (1.4 sign-off 05), above the limits. Besides revision 1.1's
+  mutants (1.4 sign-off 06), above the limits. Besides revision 1.1's
   survivors above, one new control mutant survives: the queued flag held
   at 0 in the start condition of a new request (cdcs_cdc, launch_new). A
   new request can meet a queued one only if a START is accepted while the
@@ -598,8 +598,9 @@ resets and scan.
   cycles covers that synchronizer, so no input within the specification
   reaches it; the RTL assertion on that state never fired, and no proof
   was tried.
-* Release 1.4 has no hand-off set and no recorded manifest: the hand-off
-  set carries the skew report, which stops on the plan's miss above.
+* Release 1.4's hand-off set is built and checked in the working tree
+  (1.4 checks 06), but its manifest is not recorded, so no guard compares a
+  rebuild with it.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
