@@ -483,7 +483,7 @@ endef
 #   checks-1.0 / checks-1.2 / checks-base / checks-1.4  each configuration's
 #              project checks, and views and hand-off set  (after its layout)
 #   earlier    checksums of the routed DEFs and the hand-off manifests
-#              of 1.0, 1.2, the base and 1.4 (no 1.4 set)  (after the checks)
+#              of 1.0, 1.2, the base and 1.4               (after the checks)
 #   run-1.0    sign-off of signoff/cdcs.toml               (after phase 1)
 #   run-base   sign-off of signoff/cdcs_g150_base.toml     (after run-1.0)
 #   run-1.4    sign-off of signoff/cdcs_r14.toml           (after run-base)
@@ -948,13 +948,13 @@ layout-checksums-fails: $(ROUTE)/final.gds
 	test $$n -eq 4 || { echo "layout-checksums-fails: expected 4 recorded DEFs, read $$n"; status=1; }; \
 	exit $$status
 
-# The hand-off sets of 1.0, 1.2 and the base must hold the files of the
+# The hand-off sets of 1.0, 1.2, the base and 1.4 must hold the files of the
 # recorded manifests, byte for byte (runs/handoff_1_0.manifest, written by
 # flow/manifest.py in a rebuild of v1.1, runs/handoff_1_2.manifest from a
-# rebuild of v1.2, and runs/handoff_1_3.manifest from the clean build of
-# sign-off 09). For each, a manifest with one file's checksum changed and a
-# GDS with one coordinate moved must fail the comparison. Release 1.4's set
-# is built by its checks, but no manifest of it is recorded yet.
+# rebuild of v1.2, runs/handoff_1_3.manifest from the clean build of
+# sign-off 09 and runs/handoff_1_4.manifest from that of sign-off 10). For
+# each, a manifest with one file's checksum changed and a GDS with one
+# coordinate moved must fail the comparison.
 # Revision 1.1's set is compared at commit e7905b8 (release 1.3).
 .PHONY: handoff-manifests handoff-manifests-fails
 handoff-manifests:
@@ -962,6 +962,7 @@ handoff-manifests:
 	python3 flow/compare_manifests.py runs/handoff_1_0.manifest $(HANDOFF)/MANIFEST "release 1.0" || status=1; \
 	python3 flow/compare_manifests.py runs/handoff_1_2.manifest $(G150_SRC)/build/handoff/MANIFEST "release 1.2" || status=1; \
 	python3 flow/compare_manifests.py $(BASE_MANIFEST) $(BASE_SRC)/build/handoff/MANIFEST "release 1.3" || status=1; \
+	python3 flow/compare_manifests.py $(R14_MANIFEST) $(R14_SRC)/build/handoff/MANIFEST "release 1.4" || status=1; \
 	exit $$status
 
 # $(1) recorded manifest, $(2) that layout's GDS, $(3) folder
@@ -988,6 +989,7 @@ handoff-manifests-fails: $(HANDOFF)/gds/cdcs.gds
 	$(call manifest_fails,runs/handoff_1_0.manifest,$(HANDOFF)/gds/cdcs.gds,build/manifests_bad/1_0)
 	$(call manifest_fails,runs/handoff_1_2.manifest,$(G150_ROUTE)/final.gds,build/manifests_bad/1_2)
 	$(call manifest_fails,$(BASE_MANIFEST),$(BASE_ROUTE)/final.gds,build/manifests_bad/1_3)
+	$(call manifest_fails,$(R14_MANIFEST),$(R14_ROUTE)/final.gds,build/manifests_bad/1_4)
 
 # ------------------------------------------------------------------------------
 # The 1.50 GHz grade

@@ -37,3 +37,7 @@ base_signoff_02,base copy of 400fec3,4,signed off at 667 ps,1.5,0.0,5479.8,4.2,0
 dry_signoff_03,dry-run copy of 400fec3 (metal-only ECO on the base),4,signed off at 667 ps (not a release),1.2,0.0,5479.9,4.1,metal-only ECO route of 54 nets on the base's,0,16376,107309,signoff_09.rst
 r14_signoff_05,base copy of b8b8fb9 with grade/g150_r14 patches (working tree),4,signed off at 667 ps (skew plan missed by 0.3 ps),31.6,0.0,5417.4,6.0,0 (101 edges over reserve),0,16574,108182,r14_signoff.rst
 r14_signoff_06,base copy of 1378c7a with grade/g150_r14 patches and clock trim (working tree),4,signed off at 667 ps (every project check passed),31.6,0.0,5416.8,6.0,0 (101 edges over reserve),0,16574,108182,r14_signoff.rst
+signoff_10,34e33e1,4,signed off,30.0,0.0,5402.5,6.1,0 (87 edges over reserve),0,16152,105176,signoff_10.rst
+base_signoff_03,base copy of 34e33e1,4,signed off at 667 ps,1.5,0.0,5479.8,4.2,0 (141 edges over reserve; base trial 01),0,16376,107309,signoff_10.rst
+r14_signoff_07,base copy of 34e33e1 with grade/g150_r14 patches,4,signed off at 667 ps,31.6,0.0,5416.8,6.0,0 (101 edges over reserve),0,16574,108182,signoff_10.rst
+r14_release_01,base copy of 34e33e1 with grade/g150_r14 patches,4,released at 667 ps (release bars),31.6,0.0,5416.8,6.0,0 (101 edges over reserve),0,16574,108182,signoff_10.rst

@@ -181,7 +181,10 @@ r14-release: r14-route
 # ------------------------------------------------------------------------------
 # Guards of release 1.4
 # ------------------------------------------------------------------------------
-# Its routed DEF is the fourth line of runs/layout_checksums.md5.
+# Its routed DEF is the fourth line of runs/layout_checksums.md5, and its
+# hand-off set's manifest is runs/handoff_1_4.manifest.
+R14_MANIFEST := runs/handoff_1_4.manifest
+
 layout-checksums layout-checksums-fails handoff-manifests-fails: r14-route
 
 # ------------------------------------------------------------------------------

@@ -21,8 +21,9 @@ with the butterflies' pre-shifts rounded half to even as a functional ECO
 667 ps (tag `v1.2`), 1.3, the grade's ECO-ready base with spare cells and a
 metal-only ECO flow proved by a dry run (tag `v1.3`), and 1.4, the base with
 the coefficient link's stall and the STARTs held after hresetn mended, laid
-out anew. `make signoff` rebuilds 1.0, 1.2, the base and 1.4 and signs off
-1.0, the base and 1.4; revision 1.1's ECO, the grade's sign-off and the dry
+out anew (tag `v1.4`). `make signoff` rebuilds 1.0, 1.2, the base and 1.4
+and signs off 1.0, the base and 1.4, as sign-off 10 did on a fresh clone of
+commit 34e33e1 (`runs/signoff_10.rst`); revision 1.1's ECO, the grade's sign-off and the dry
 run run at commit e7905b8 (`v1.3`), where sign-off 09 signed off all five
 configurations of that time.
 
@@ -301,7 +302,14 @@ The figures below come from 1.4 sign-off 06 (`signoff run -j 15
 signoff/cdcs_r14.toml --record`) and 1.4 checks 06 (`make r14-sources
 r14-checks r14-skew-plan r14-reach`) on the layout of 1.4 route 09
 (routed DEF MD5 cb66a074), in the working tree at commit 1378c7a with the
-changes of the commit after it (`runs/r14_signoff.rst`). Sign-off 06
+changes of the commit after it, commit 34e33e1 (`runs/r14_signoff.rst`).
+Release 1.4 is the commit tagged `v1.4`, which differs from 34e33e1 only in
+the README, the run records, the recorded hand-off manifest and its guard.
+Sign-off 10, `make signoff` on a fresh clone of 34e33e1, rebuilt route
+09's DEF byte for byte, passed every project check of 1.4 and gave the
+same figures in 1.4 sign-off 07, and 1.4 release run 01 on that build
+ended in SIGNOFF PASS with the release bars and nothing open
+(`runs/signoff_10.rst`). Sign-off 06
 ended in SIGNOFF PASS with 29 checks passed, frozen against release 1.3's
 routed DEF included (24.0 minutes, largest process 20.4 GB). Every
 project check passed: the feed points, floorplan, skew plan, the skew-plan
@@ -358,13 +366,12 @@ sign-off 09 ran them all.
 The block is signed off and released as 1.0 and as 1.1 (see "Revision
 1.1"), its 1.50 GHz grade as 1.2 (see "Release 1.2"), and the grade's
 ECO-ready base as 1.3 (see "Release 1.3"). Release 1.4 (see "Release 1.4")
-is signed off (1.4 sign-off 06, SIGNOFF PASS) and passes every project
-check, its hand-off set included, in the working tree; it is not released
-yet: `make signoff` has not been run on a clean clone of a commit with it,
-its hand-off manifest is not recorded, and it is not tagged. The figures
-of this README come from the runs that each names; the latest, 1.4
-sign-off 06 and 1.4 checks 06, are of the working tree at commit 1378c7a
-with the changes of the commit after it, sign-off 09 and base release run
+is signed off and released as tag `v1.4` (1.4 sign-off 06 in the working
+tree, 1.4 sign-off 07 and 1.4 release run 01 in sign-off 10). The figures
+of this README come from the runs that each names; the latest, sign-off
+10 and 1.4 release run 01, are of a fresh clone of commit 34e33e1, 1.4
+sign-off 06 and 1.4 checks 06 of the working tree at commit 1378c7a with
+the changes of commit 34e33e1, sign-off 09 and base release run
 01 of commit 400fec3, and base sign-off 01 and dry run 01 of the working
 tree at commit f8243cb. Sign-off 05 (`make signoff` in a fresh clone of commit cee4ae4)
 and release run 02 on the same build ended
@@ -575,12 +582,12 @@ resets and scan.
   UNIT_ROOT=build/g150_r14/src`, run on the patched tree before its
   commit).
 * `make signoff` with its five configurations took 149.7 minutes from a
-  clean clone (sign-off 09), and a first call was stopped after its stamps
-  raced, as `runs/signoff_09.rst` gives. Since release 1.4 it builds four
-  layouts and signs off three; that call has not been run, nor `make
-  signoff-newest`. The working tree rebuilt all four recorded DEFs byte
-  for byte with the clock trim in the shared ECO script (`md5sum -c
-  runs/layout_checksums.md5`), release 1.4's being route 09's.
+  clean clone (sign-off 09). With four layouts and three sign-off runs it
+  took 92.3 minutes (sign-off 10, peak memory in use 30.1 GB). That clone
+  stood where the sign-off command finds no locked limits, so its three
+  runs did not compare them (lock not applicable); 1.4 release run 01,
+  on the same build moved to where the command finds them, did. `make
+  signoff-newest` has not been run with release 1.4.
 * Release 1.4 (`runs/r14_signoff.rst`): the worst clock-pin slew, 318.7 ps
   at the scan-enable tree at SS, leaves 1.3 ps to the limit of 320, and the
   worst hold is +6.0 ps at FF, on the hresetn input (1.4 sign-off 06). The
@@ -598,9 +605,6 @@ resets and scan.
   cycles covers that synchronizer, so no input within the specification
   reaches it; the RTL assertion on that state never fired, and no proof
   was tried.
-* Release 1.4's hand-off set is built and checked in the working tree
-  (1.4 checks 06), but its manifest is not recorded, so no guard compares a
-  rebuild with it.
 * No limit of the specification is misstated in the locked limits, the
   grade's included, and `signoff/pending` is empty.
 
@@ -635,7 +639,7 @@ ImageMagick (`convert`) as well.
 |---|---|
 | `make ci` | The test command: the prerequisites and their failing inputs, the model's tests, sign-off's function checks, the flow to GDS with the floorplan, skew, hold-buffer and Vt checks and their failing inputs, the four-state, reset-alignment and scan shift simulations, the unit benches and their failing input, the hand-off views, the hand-off set, the datasheet's tables, the gated-clock rule, the mutant answers and their checks, sign-off's early run and its layout and timing groups, and the equivalence of the routed netlist with the RTL, then `rounding-ci`, the layout checksums and the manifest check's failing inputs, `g150-ci`, `base-ci` and `r14-ci` |
 | `make signoff` | The prerequisites, then the layouts of 1.0, 1.2, the base and 1.4 rebuilt from a clean checkout, and 1.0, the base and 1.4 signed off, in two phases: first the four flows, each one's project checks, views and hand-off set, and the checksums and manifests of the four layouts, two stages at a time; then the three whole sign-off runs one after another, each alone at 15 cores; each stage's log is in `build/signoff_logs/`, and the summary gives each stage's status, each run's verdict, each failed check, the wall time and the peak memory in use (`signoff-stages-fails` sees a failed run and a failed check named and the other stages run on) |
-| `make signoff-newest` | The newest release alone: `make r14-signoff` (1.4's whole sign-off, feed points, checks, views, hand-off set, skew plan and the spares' reach), the checksums of all four layouts and the manifests of the three hand-off sets. It rebuilds the layouts and hand-off sets of 1.0, 1.2 and the base (`make g150-handoff` and `make base-handoff`) for their checksums and manifests, but leaves out their whole sign-off runs and project checks: `make signoff-release-1-0` and `make base-signoff`, or `make signoff`, run those |
+| `make signoff-newest` | The newest release alone: `make r14-signoff` (1.4's whole sign-off, feed points, checks, views, hand-off set, skew plan and the spares' reach), the checksums of all four layouts and the manifests of the four hand-off sets. It rebuilds the layouts and hand-off sets of 1.0, 1.2 and the base (`make g150-handoff` and `make base-handoff`) for their checksums and manifests, but leaves out their whole sign-off runs and project checks: `make signoff-release-1-0` and `make base-signoff`, or `make signoff`, run those |
 | `make signoff-release-1-0` | Release 1.0 alone: its whole sign-off run and its project checks |
 | `make all` | Synthesis to detailed placement, timing reports and the floorplan check |
 | `make finish` | Clock tree, routing, repair, fill and GDS |
@@ -657,7 +661,7 @@ ImageMagick (`convert`) as well.
 | `make rounding-signoff` | At commit e7905b8: the whole sign-off of `signoff/cdcs_rounding.toml`, then the revision's equivalence proofs, model tests and the project's checks, views and hand-off set on the ECO layout |
 | `make rounding-ci` | The revision's part of `make ci`: model tests, bench on release 1.0's rounding and function checks. Its ECO, layout, frozen and equivalence checks run at commit e7905b8 |
 | `make layout-checksums` | The routed DEFs of 1.0, 1.2, the base and 1.4 against their recorded MD5 sums (`layout-checksums-fails` sees each DEF with a changed die rejected). Revision 1.1's ECO DEF is compared at commit e7905b8 |
-| `make handoff-manifests` | The hand-off sets of 1.0, 1.2 and the base against the manifests recorded from rebuilds of v1.1 (1.0) and v1.2 (1.2) and from sign-off 09's clean build (the base), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for each). Release 1.4 has no hand-off set yet |
+| `make handoff-manifests` | The hand-off sets of 1.0, 1.2, the base and 1.4 against the manifests recorded from rebuilds of v1.1 (1.0) and v1.2 (1.2) and from the clean builds of sign-off 09 (the base) and sign-off 10 (1.4), the GDS without its dates (`handoff-manifests-fails` sees a changed checksum and a moved GDS coordinate rejected for each) |
 | `make g150-place`, `make g150-route` | Release 1.2: the grade's copy in `build/g150/src`, and its flow to placement with its reports, or to GDS, with `BLOCK=grade/g150` |
 | `make g150-signoff` | At commit e7905b8, since its frozen check reads revision 1.1's ECO layout: the whole sign-off of `signoff/cdcs_g150.toml`, then the feed points against revision 1.1's (`g150-sources`) and every project check, the views and the hand-off set on the grade's layout (`g150-checks`) |
 | `make g150-ci` | The grade's part of `make ci`: sign-off's function checks, the flow to GDS and the datasheet generator's failing inputs. Its layout and frozen checks (`make g150-layout`) run at commit e7905b8 |
@@ -681,7 +685,15 @@ ImageMagick (`convert`) as well.
 | `make sizing ir-drop` | Synthesis at 2 and 8 lanes; static drop on the floorplan |
 | `python3 model/gen_cases.py` | Regenerates the expected sets in `tests/cases/` |
 
-One clean call of `make signoff`, from a fresh clone of commit 400fec3
+One clean call of `make signoff` with its four layouts and three sign-off
+runs, from a fresh clone of commit 34e33e1 with an empty build folder,
+took 92.3 minutes (5,537 s) with a peak of 30.1 GB of memory in use and
+passed: SIGNOFF PASS for 1.0, the base and 1.4 with their records
+compared, every project check, and the four layouts and the hand-off sets
+of 1.0, 1.2 and the base equal to their checksums and manifests; its first
+phase took 25.3 minutes and the three runs 67.0 (sign-off 10,
+`runs/signoff_10.rst`). Before release 1.4, one clean call with five
+configurations, from a fresh clone of commit 400fec3
 with an empty build folder and nothing else on the machine, took 149.7
 minutes (8,984 s) with a peak of 30.6 GB of memory in use, 20.5 GB in its
 largest process, and passed: SIGNOFF PASS for 1.0, 1.1, 1.2, the base and
@@ -693,11 +705,9 @@ five whole sign-off runs, one after another and each alone at 15 cores,
 130.9 minutes; a whole run takes up to about 27 GB, so two do not fit side
 by side. Sign-off 08, with three configurations, took 86.3 minutes
 (`runs/signoff_08.rst`).
-`make signoff-newest` signs off release 1.3 alone with the checksums and
-manifests of the earlier layouts, and leaves out the sign-off runs, checks
-and proofs of 1.0, 1.1 and 1.2; it has not been run since it took the base
-in place of the grade (only its new `make g150-handoff` was run, in the
-working tree, and gave the grade's recorded hand-off set).
+`make signoff-newest` signs off release 1.4 alone with the checksums and
+manifests of the earlier layouts, and leaves out the sign-off runs and
+checks of 1.0, 1.2 and the base; it has not been run with release 1.4.
 
 `make ci` (through `.ci/run`, with an empty HOME) from a clean clone of
 commit e7905b8 (release 1.3, with the unit benches and the base's guards)
