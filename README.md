@@ -553,8 +553,11 @@ resets and scan.
   tagged commit of release 1.3, passed in 120.1 minutes with nothing beside
   it, at the bound of about 120 minutes. With revision 1.1's ECO, the
   grade's sign-off and the dry run out of it and release 1.4 in, CI on a
-  clean clone of commit 1378c7a passed in 71.3 minutes. Its four routed
-  DEFs equalled their checksums there.
+  clean clone of commit 1378c7a passed in 71.3 minutes, and on a clean
+  clone of commit c2800b5 (`v1.4`), with an empty HOME and nothing else
+  running, in 69.3 minutes. Its four routed DEFs equalled their checksums
+  there, release 1.4's route 09 included. The commit after c2800b5
+  changes only this README.
 * Release 1.3, the ECO-ready base (`runs/base_signoff_01.rst`,
   `runs/signoff_09.rst`): setup at SS is +1.5 ps, against +20.9 ps for
   release 1.2; the worst VSS drop is 2.27%, which leaves the top's grid
