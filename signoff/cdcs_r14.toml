@@ -2,7 +2,7 @@
 # cdcs_r14.toml  Sign-off configuration of release 1.4 (clk_dsp 667 ps)
 # ------------------------------------------------------------------------------
 # Release 1.4 is the base's function with the coefficient link's stall and
-# the held STARTs mended and the version at 0x03, laid out anew in its copy
+# the held STARTs mended and the version at 0x04, laid out anew in its copy
 # (build/g150_r14/src, made by make r14-copy) with the base's spare-cell
 # clusters (specification, section 14). The spares need no entry here.
 
